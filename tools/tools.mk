@@ -1,0 +1,111 @@
+# ==============================================================================
+# tools.mk
+# Synthesis and equivalence commands of the build
+# ==============================================================================
+#
+# gatesyn synthesizes, eqcheck proves the netlist against the RTL.
+# Included by the top Makefile, which gives RTL_FILES, FUNC_SDC, THREADS and stamped.
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NLDM_DIR     := $(PLATFORM_DIR)/lib/NLDM
+SRAM_LIB     := $(NLDM_DIR)/fakeram7_256x256.lib
+SRAM_LEF     := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+
+SYNTH_DIR    := build/synth
+EQUIV_DIR    := build/equiv
+LIB_COPY_DIR := $(SYNTH_DIR)/lib
+
+SYNTH_NETLIST := $(SYNTH_DIR)/launceston.v
+SYNTH_SDC     := $(SYNTH_DIR)/launceston.sdc
+
+# ------------------------------------------------------------------------------
+# Cell libraries at SS, in three thresholds
+# ------------------------------------------------------------------------------
+CELL_LIB_NAMES := $(foreach vt,RVT LVT SLVT, \
+    asap7sc7p5t_AO_$(vt)_SS_nldm_211120 \
+    asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 \
+    asap7sc7p5t_OA_$(vt)_SS_nldm_211120 \
+    asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 \
+    asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)
+
+CELL_LIBS := $(patsubst %,$(LIB_COPY_DIR)/%.lib,$(CELL_LIB_NAMES))
+
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(SRAM_LEF)
+
+# Unzipped copies, outside the repository
+$(LIB_COPY_DIR)/%.lib:
+	@mkdir -p $(LIB_COPY_DIR)
+	@if [ -f $(NLDM_DIR)/$*.lib.gz ]; then gunzip -c $(NLDM_DIR)/$*.lib.gz > $@.part; \
+	else cp $(NLDM_DIR)/$*.lib $@.part; fi
+	@mv $@.part $@
+
+libraries: $(CELL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(CELL_LIBS) $(SRAM_LIB)
+
+synth: $(CELL_LIBS)
+	@$(call stamped,$(SYNTH_DIR)/inputs.sha256,$(SYNTH_INPUTS),$(SYNTH_NETLIST),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-run)
+
+synth-run:
+	rm -rf $(SYNTH_DIR)/run
+	mkdir -p $(SYNTH_DIR)/run
+	LIBERTY="$(CELL_LIBS) $(SRAM_LIB)" LEF="$(CELL_LEFS)" RC_FILE=$(PLATFORM_DIR)/setRC.tcl THREADS=$(THREADS) \
+	    $(GATESYN) --run-record $(SYNTH_DIR)/run/record.json tools/synth.tcl $(SYNTH_DIR)/run $(FUNC_SDC) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/run/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/run/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/run/synth.log || true
+	rm -rf $(SYNTH_DIR)/stages
+	mv $(SYNTH_DIR)/run/stages $(SYNTH_DIR)/stages
+	cp $(FUNC_SDC) $(SYNTH_SDC)
+	mv $(SYNTH_DIR)/run/launceston.v $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Equivalence of a netlist with the RTL
+# ------------------------------------------------------------------------------
+# eqcheck refuses paths through a link and inputs in its working folder, so it runs in the
+# real folder behind build/equiv with every input copied into in/ below it.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_WALL_S  ?= 3600
+EQUIV_INPUTS   = $(RTL_FILES) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages/ladder.txt tools/tools.mk $(CELL_LIBS) $(SRAM_LIB)
+
+equiv: $(CELL_LIBS)
+	@$(call stamped,$(EQUIV_DIR)/inputs.sha256,$(EQUIV_INPUTS),$(EQUIV_DIR)/pass,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-run)
+
+equiv-run:
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/pass
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top launceston $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
+	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'launceston'"; \
+	  echo "verilog_design2_top: 'launceston'"; \
+	  echo "liberty_files:"; \
+	  for lib in $(CELL_LIBS) $(SRAM_LIB); do echo "  - '$$(realpath $$lib)'"; done; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['pix_clk']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && { status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	    grep "Verdict" run.log || tail -5 run.log; echo "equivalence: exit $$status"; test $$status -eq 0; }
+	touch $(EQUIV_DIR)/pass
+
+.PHONY: libraries synth synth-run equiv equiv-run
