@@ -1,0 +1,43 @@
+# ==============================================================================
+# launceston.toml
+# Sign-off configuration of the launceston block
+# ==============================================================================
+
+include = "signoff/launceston.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Build results
+# ------------------------------------------------------------------------------
+# The layout is the placed design until the flow routes.
+[files]
+synth = "build/synth/launceston.v"
+def   = "build/pnr/launceston.placed.def"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/launceston_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/launceston_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Line-buffer SRAM
+# ------------------------------------------------------------------------------
+# The project's own model returns X outside the cycle after a read and overwrites on a write.
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
