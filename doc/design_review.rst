@@ -1,0 +1,172 @@
+.. =============================================================================
+.. design_review.rst  Findings of the design review and their cover
+.. =============================================================================
+
+==============================
+Launceston-RMS Design Review
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Each finding below was
+shown by a failing case, and the plan was changed or the reason for no change
+was written down. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - At the estimate of 82,000 instances, the first outline left the centre
+       column 10,450 um2 for about 12,900 um2 of compute cells, over 100% at
+       the start, while the block-wide figure of 54.8% hid it.
+     - High
+     - Each region has a budget of at most 70%, the channels are narrowed to
+       about 10 um, the guide pass stands in the middle channel beside the
+       centre, and the outline is derived again.
+     - Floorplan check script, utilization by region on the placed design
+   * - 2
+     - An outline of 385 by 190 um is 2.026:1, not 2:1, and gives 54.8%
+       starting utilization, not 56%.
+     - Medium
+     - The width is exactly twice the height, 381.0 by 190.5 um from the
+       estimate, derived again from the first synthesis.
+     - Floorplan check script, outline ratio and starting utilization
+   * - 3
+     - At CFA row origin 0 the only colour-keeping mirror of row -2 is row 3,
+       which has not arrived when guide row 0 is computed. At the bottom a
+       mirror could need a row that read A does not carry.
+     - High
+     - A missing row or column is taken from the nearest real one of the same
+       colour that the pass still holds (rows -2 and -1 from row 2, rows H and
+       H+1 from row H-3), raw and guide alike.
+     - ``test=borders`` at all four origins over the first and last rows and
+       columns, ``test=random``
+   * - 4
+     - A clock gate enabled by beat valid stays shut during reset, so the
+       registers behind it keep their power-up value and ``out_sof`` is unknown
+       in a four-state simulation.
+     - Medium
+     - A clock gate in front of a register with a reset value is enabled while
+       reset is active.
+     - Four-state reset simulation, ``test=reset``
+   * - 5
+     - With a port register and a three-stage tree, ``out_valid`` stays live
+       for some cycles after ``rst_n`` falls, and an ``in_sof`` in the first
+       cycle after the release meets an input stage still in reset.
+     - Medium
+     - The specification gives entry at k+3 to the registers and k+4 at the
+       output pins, recovery at m+2, the behaviour of the ports in each cycle,
+       and RESET_MIN = 4.
+     - ``test=reset``, with resets of four samples in a row and in the flush,
+       and frame starts at m+1 (dropped) and m+2 (accepted)
+   * - 6
+     - After a reset released in mid-row, the decoder restarts between frames
+       and some of the many pixel beats that carry packet flags match a header
+       and rewrite the shadow registers.
+     - Medium
+     - A header beat carries ``in_sof`` = 1 with ``in_sol`` = 0, which no pixel
+       beat carries, and after reset beats are dropped until a header or a
+       frame start.
+     - ``test=reset``, with the release in mid-row over pixel beats that carry
+       the header code 8'hA5
+   * - 7
+     - At two lanes a row takes 4,200 to 4,320 cycles against a fixed goal of
+       2,160, although two lanes are accepted. The cell ceiling of 164,000
+       passes a netlist that the machine cannot sign off.
+     - Medium
+     - The goals are row cycles times lanes at most 8,640 and latency at most
+       four row times plus 40 cycles, with the lane count printed. The ceiling
+       stays at twice the estimate, and ``LANES`` is set by the bound of about
+       110,000 synthesized cells.
+     - ``test=workload`` figures, cell count of the first synthesis
+   * - 8
+     - Phase-detect stages 1 and 3 at A and the port registers at A - 50 ps
+       pass a 60 ps spread, but the port registers stand 44 ps from the mean,
+       beyond the 30 ps that sign-off allows.
+     - Medium
+     - Stages 1 and 3, the ``rst_n`` register and the pixel port registers
+       stand within 30 ps of their mean at every corner, inside the 60 ps
+       spread over all phase-detect flops and port registers.
+     - Skew script, sign-off clocks check
+   * - 9
+     - A block at 1.9% IR drop and a top grid at 1.3% give 3.2% at the die.
+     - Medium
+     - No change. The requirements give the block 2% per rail and the project
+       has one level, so the 2% is the block's own share from its M7 pins. The
+       top's share belongs to the top-level budget.
+     - Sign-off IR check, fed at the crossings of M7 with the top's M8 straps
+
+2. Suspected items
+==================
+
+The items below were suspected in the review but not shown by a failing case.
+Each was settled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Suspected case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Some 5x5 windows hold nine samples of one colour against eight read
+       ports.
+     - Not shown
+     - The sample at (+2, +2) is left out, and the specification lists the
+       eight samples of every phase.
+     - ``test=borders``, ``test=random``, and the model's own sample-set
+       checks
+   * - S2
+     - Clock gates driven by the input valid would freeze the last groups of a
+       row in the blanking.
+     - Not shown
+     - Each clock gate follows the valid of its own pipeline stage.
+     - ``test=gaps`` (rows that end in gaps), ``test=workload``
+   * - S3
+     - SLVT cells above 25% of instances in the chroma multipliers, and shift
+       hold buffers missing from the instance count.
+     - Not shown
+     - Both are measured on the first placed run.
+     - SLVT share and instance count of the first placed run
+   * - S4
+     - Read A for the first groups of a row needs a prefetch in the blanking.
+     - Not shown
+     - Every access of a group comes at a fixed offset after its slot, and
+       HB_MIN = 32 exceeds the longest offset, so no prefetch is needed.
+     - ``test=blanking``, with blanking of HB_MIN to HB_MIN+7 and longer
+
+3. Second reading of the plan
+=============================
+
+A second reading of the plan found the case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 10
+     - A gap in ``in_valid`` inside a row delays the groups after it against
+       the accesses already in the pipeline, so two accesses of different
+       groups address one single-port bank at one edge.
+     - High
+     - Rows run on slots. A row occupies N slots from its start whatever
+       ``in_valid`` does, a slot without a beat is four zero pixels, and the
+       line-buffer schedule never moves.
+     - ``test=gaps``, with gaps of every length modulo 8, rows shorter and
+       longer than N, and early row starts

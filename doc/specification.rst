@@ -1,0 +1,575 @@
+.. =============================================================================
+.. specification.rst  Functional specification of Launceston-RMS
+.. =============================================================================
+
+=========================================
+Launceston-RMS Functional Specification
+=========================================
+
+1. Design and function
+======================
+
+Launceston-RMS converts the Quad-Bayer raw stream of a stacked 50 MP sensor into
+a Bayer stream at the sensor's readout rate. It is hardened as one flat ASAP7
+block, named ``launceston``, with sixteen 256x256 single-port SRAM macros, and is
+closed at a pixel clock of 1.5 GHz.
+
+Every raw row passes through two passes. The guide pass computes a 12-bit green
+value with two fractional bits at every site. The chroma pass then gives each
+site its Bayer colour. Where the Bayer colour equals the raw colour, the raw
+pixel is passed through. Where the Bayer colour is green, the rounded guide is
+output. Where the Bayer colour is red or blue and differs from the raw colour,
+the output is the guide plus a similarity-weighted mean of colour minus guide
+over up to eight samples of that colour in a 5x5 window. Both passes read a line
+buffer of sixteen SRAM macros through a window register file of standard cells.
+
+A 320-bit phase-detect bus crosses the block from west to east through three
+register stages with no logic. It is not reset and keeps passing data during
+reset.
+
+The figures of the block at ``LANES`` = 4, the planned and specified width, are
+listed below.
+
+=============================  ==============================================
+Figure                         Value
+=============================  ==============================================
+Throughput                     4 pixels per cycle, one group of 4 per cycle
+Full-width row                 8,160 pixels, 2,040 groups
+Row time (120 blanking edges)  2,160 cycles, 1.44 us at 1.5 GHz
+Latency                        four row times plus 28 cycles (section 6.5)
+Frame width                    16 to 2,048 groups (64 to 8,192 pixels)
+Frame height                   8 to 16,380 rows, a multiple of 4
+Line buffer                    16 macros of 256 words of 256 bits
+Window register file           3 group slots, 1,440 bits
+=============================  ==============================================
+
+The units of the block, in data-flow order, are given below. Each is one
+module.
+
+========================  =====================================================
+Unit                      Function
+========================  =====================================================
+``input_stage``           Port registers, beats sorted into pixel and packet
+``packet_decoder``        Configuration packets, written to the registers
+``config_registers``      Shadow and active registers, loaded at frame start
+``position_counter``      Row, column, bank and colour phases
+``line_buffer``           Bank schedule, SRAM wrappers, read and write paths
+``guide_window``          Raw rows r-4 to r around each lane, with border fill
+``guide_lane``            Green estimate of one lane
+``window_register_file``  Three group slots, two write and 32 read ports
+``chroma_lane``           Similarity weights, weighted mean, rounding, clamp
+``output_stage``          Bayer stream, flush of the last rows, port registers
+``phase_detect_pipe``     Three register stages of the through bus
+``sram_256x256``          Wrapper of the SRAM macro
+``clock_gate``            Wrapper of the integrated clock gate
+========================  =====================================================
+
+The ports, the packet format and the register map are given in the
+Launceston-RMS Interface document. A reference model written from this
+specification gives the expected output of every run of the testbench, bit by
+bit and edge by edge.
+
+2. Colour filter arrays
+=======================
+
+The 2x2 Bayer cell is C = [[R, G], [G, B]]. A Quad-Bayer array repeats the same
+cell with every colour doubled in both directions, so its period is 4x4 and its
+rows and columns come in pairs of one colour.
+
+The register CFA (two bits, o1 o0) selects the colour of the top-left 2x2 block
+of the raw frame, as shown below. The two bits move the raw pattern by two rows
+(o1) and two columns (o0). A Bayer pattern repeats every two rows and columns,
+so the output pattern does not move, and its top-left site is red at every
+origin.
+
+===  ====  ==================  ==================
+CFA  o1o0  Top-left raw block  Top-left Bayer site
+===  ====  ==================  ==================
+0    00    R                   R
+1    01    G (Gr)              R
+2    10    G (Gb)              R
+3    11    B                   R
+===  ====  ==================  ==================
+
+The colours at row y and column x of a frame are defined through the colour
+phase (Y, X), with Y = (y mod 4) XOR 2*o1 and X = (x mod 4) XOR 2*o0. The raw
+colour is C[Y >> 1][X >> 1] and the Bayer output colour is C[Y & 1][X & 1], which
+is C[y & 1][x & 1] at every origin. The colours of the sixteen phases are listed
+below, raw colour first.
+
+=====  =======  =======  =======  =======
+Y      X = 0    X = 1    X = 2    X = 3
+=====  =======  =======  =======  =======
+0      R / R    R / G    G / R    G / G
+1      R / G    R / B    G / G    G / B
+2      G / R    G / G    B / R    B / G
+3      G / G    G / B    B / G    B / B
+=====  =======  =======  =======  =======
+
+Each phase selects a chroma mode, as given below. The mode is pass where the
+two colours agree, green where the output is green, and weighted otherwise.
+
+=====  ========  ========  ========  ========
+Y      X = 0     X = 1     X = 2     X = 3
+=====  ========  ========  ========  ========
+0      pass      green     weighted  pass
+1      green     weighted  pass      weighted
+2      weighted  pass      weighted  green
+3      pass      weighted  green     pass
+=====  ========  ========  ========  ========
+
+A frame is W = 4*N pixels wide (N groups of four columns) and H rows high, and H
+is a multiple of 4.
+
+3. Border fill
+==============
+
+A sample outside the frame is replaced by a real sample. The row and the column
+are mapped independently, for raw and guide samples alike.
+
+* m(i) = 2 for i < 0.
+* m(i) = S - 3 for i >= S, where S is H for rows and W for columns.
+* m(i) = i otherwise.
+
+A raw sample (y, x) therefore reads raw[m(y)][m(x)], and a guide sample reads
+guide[m(y)][m(x)]. No window reaches farther than two rows or columns outside
+the frame, so the fill takes the four forms below, the same for rows and
+columns.
+
+==============  =================  ===============
+Centre          Outside offsets    Taken from
+==============  =================  ===============
+0               -2, -1             +2 (index 2)
+1               -2                 +1 (index 2)
+S-2             +2                 -1 (index S-3)
+S-1             +1, +2             -2 (index S-3)
+==============  =================  ===============
+
+The rule keeps the raw colour of every sample. Rows -2 and -1 lie in the same
+colour pair as rows 2 and 3 (y >> 1 is odd for all four), and rows H and H+1
+lie in the same pair as rows H-4 and H-3, because H is a multiple of 4. The same
+holds for columns. The CFA origin only inverts the pair bit of every row or of
+every column, so the map is the same for all four origins. A plain mirror
+cannot serve, because the rows of a Quad-Bayer array come in pairs of one colour
+and the mirror of row -1 is row 1, which lies in the other colour pair.
+
+The fill takes only rows that the line buffer holds at the time. The guide pass
+for row 0 runs while raw row 2 arrives, and row 3 has not yet arrived, so rows
+-2 and -1 are both taken from row 2. At the bottom, rows H and H+1 are taken
+from row H-3, which read A and the window register file still hold during the
+flush (section 7).
+
+4. Guide pass
+=============
+
+The guide is a green value in quarter units (12 bits, two fractional bits) at
+every site (y, x) of the frame. All samples are taken through the fill of
+section 3.
+
+Where the raw colour is green, the guide is 4 * raw(y, x). At a red or blue site
+the position in the 2x2 block is p = x & 1 and q = y & 1. The near and far green
+neighbours are taken as follows.
+
+=====  ===========  =============  =============
+Value  Selected by  When 0         When 1
+=====  ===========  =============  =============
+Hn     p            raw(y, x-1)    raw(y, x+1)
+Hf     p            raw(y, x+2)    raw(y, x-2)
+Vn     q            raw(y-1, x)    raw(y+1, x)
+Vf     q            raw(y+2, x)    raw(y-2, x)
+=====  ===========  =============  =============
+
+All four are green sites. The two estimates and their weights are then
+computed as follows.
+
+* gh = 3*Hn + Hf and gv = 3*Vn + Vf, in quarter units.
+* dh = \|Hn - Hf\|, dv = \|Vn - Vf\| and S = dh + dv.
+* a = 4 when S = 0. Otherwise a is the number of k in 1 to 8 for which
+  16*dv >= (2k-1)*S, which is 8*dv/S rounded half up.
+* guide = (a*gh + (8-a)*gv + 4) >> 3.
+
+The weight a, in eighths, goes to the horizontal estimate and grows with the
+vertical difference, so the estimate along the direction of the smaller
+difference dominates. The pass reads raw rows y-2 to y+2 and columns x-2 to x+2
+in a cross. The widths below are those that the ranges need, with raw values of
+0 to 1,023.
+
+====================  =================  ==========
+Quantity              Range              Width
+====================  =================  ==========
+gh, gv                0 to 4,092         12 bits
+dh, dv                0 to 1,023         10 bits
+S                     0 to 2,046         11 bits
+16*dv                 0 to 16,368        14 bits
+(2k-1)*S              0 to 30,690        15 bits
+a                     0 to 8             4 bits
+a*gh + (8-a)*gv + 4   0 to 32,740        15 bits
+guide                 0 to 4,092         12 bits
+====================  =================  ==========
+
+5. Chroma pass
+==============
+
+5.1 Modes
+---------
+
+At every site the chroma pass takes the mode of its colour phase (section 2).
+In pass mode the output is raw(y, x). In green mode the output is
+(guide(y, x) + 2) >> 2. In weighted mode the output is formed from the samples
+of section 5.2 with the weights of section 5.3.
+
+5.2 Sample sets
+---------------
+
+The samples of a weighted site are the sites (y+dy, x+dx), with dy and dx from
+-2 to 2, whose raw colour is the output colour, in row-major order (dy first,
+then dx, both ascending). A 5x5 window holds 6 or 9 of them. Where there are
+nine, the sample at (+2, +2) is left out, so at most eight are used and a lane
+needs eight read ports. The six weighted phases and their sets are given below.
+The sample set is the product of the dy set and the dx set.
+
+=====  =======  ==========  ==========  =====
+Y, X   Colours  dy set      dx set      Used
+=====  =======  ==========  ==========  =====
+0, 2   G to R   0, 1        -2, -1, 2   6
+2, 0   G to R   -2, -1, 2   0, 1        6
+2, 2   B to R   -2, -1, 2   -2, -1, 2   8
+1, 1   R to B   -2, 1, 2    -2, 1, 2    8
+1, 3   G to B   -2, 1, 2    -1, 0       6
+3, 1   G to B   -1, 0       -2, 1, 2    6
+=====  =======  ==========  ==========  =====
+
+Sample k of a set, counted from 0 in that order, is read by read port k of the
+lane (section 8). Ports 6 and 7 are unused in the six-sample phases.
+
+5.3 Weights and mean
+--------------------
+
+For each used sample i, with raw value raw_i and guide value guide_i, both
+through the fill, and with guide_c = guide(y, x), the pass computes the
+following.
+
+* d_i = 4*raw_i - guide_i, the colour minus guide in quarter units.
+* idx_i = min(\|guide_i - guide_c\| >> 5, 15).
+* w_i = SIM[idx_i], an entry of the 16-entry similarity table (4 bits each).
+* S = sum of w_i and num = sum of w_i * d_i.
+* R = RECIP[S].
+* acc = guide_c * 2^15 + num * R + 2^16.
+* out = min(max(acc >> 17, 0), 1023), with an arithmetic shift (floor toward
+  minus infinity).
+
+The output is (guide_c + num/S) / 4 in pixel units, with 1/S taken from the
+reciprocal table, rounded half up and clamped to 10 bits. The term 2^16 is one
+half of the final step of 2^17, and the shift rounds toward minus infinity, so
+a result with a negative mean is rounded half up like any other. For example,
+guide_c = 104 with one sample of d = -6 gives (104 - 6) / 4 = 24.5, which is
+output as 25. A negative acc always ends at 0 after the clamp.
+
+The reciprocal table holds RECIP[0] = 0 and RECIP[s] =
+floor((32768 + floor(s/2)) / s) for s = 1 to 120, which is 2^15/s rounded half
+up. The largest entry, RECIP[1] = 32768, needs 16 unsigned bits, and s * RECIP[s]
+stays between 32,712 and 32,816. When every weight is 0, S = 0, R = 0 and acc =
+guide_c * 2^15 + 2^16, so the output is (guide_c + 2) >> 2, the same as in
+green mode.
+
+The default similarity table, entries 0 to 15, is 15, 14, 13, 12, 10, 8, 6, 5,
+4, 3, 2, 2, 1, 1, 0, 0. The widths that the ranges need are listed below, with
+guide values of 0 to 4,092.
+
+====================  ===============================  ==================
+Quantity              Range                            Width
+====================  ===============================  ==================
+d_i                   -4,092 to 4,092                  13 bits signed
+idx_i                 0 to 15                          4 bits
+w_i * d_i             -61,380 to 61,380                17 bits signed
+S                     0 to 120                         7 bits
+num                   -491,040 to 491,040              20 bits signed
+R                     0 to 32,768                      16 bits
+num * R               -134,283,072 to 134,283,072      29 bits signed
+guide_c * 2^15        0 to 134,086,656                 27 bits
+acc                   -134,217,536 to 268,435,264      29 bits signed
+acc >> 17             -1,024 to 2,047                  12 bits signed
+====================  ===============================  ==================
+
+6. Stream and row engine
+========================
+
+6.1 Edges, beats and row slots
+------------------------------
+
+An edge is a rising edge of ``pix_clk``. An input is sampled at edge k when the
+block's port register captures it at edge k, and an output is presented at edge
+k when a receiver's register captures it at edge k. A beat is an edge at which
+``in_valid`` = 1 is sampled. A beat with ``in_sol`` = 1 is a row start, and a
+row start with ``in_sof`` = 1 is a frame start.
+
+A row accepted at edge t occupies the N row slots t to t+N-1, where N is the
+active WIDTH. The input sampled at edge t+b is group b of the row whatever its
+flags, and a slot with ``in_valid`` = 0 is taken as four zero pixels. The row
+engine is therefore driven by slots and not by beats, and a gap in ``in_valid``
+moves nothing in the schedule. Input after the N slots is outside the row.
+
+6.2 Row guard
+-------------
+
+A row start, frame starts included, is accepted only if at least N + HB_MIN
+edges have passed since the previous accepted row start, real or virtual
+(t_new - t_prev >= N + HB_MIN, HB_MIN = 32), where N is the active WIDTH, which
+is the width of the previous row. A row start that fails the guard is dropped
+with the rest of its row, its slots are not row slots, and it does not become
+the previous row start. After reset there is no previous row start and the guard
+is met.
+
+6.3 Frames
+----------
+
+A frame start that passes the guard is accepted in every state. It abandons the
+frame or the flush in progress, whose output rows that have not started are
+never output, loads the active registers from the shadow registers, and is row 0
+of the new frame. A row start with ``in_sof`` = 0 that passes the guard is
+accepted only inside a frame that has taken fewer than H rows, and becomes its
+next row. Every other row start is dropped with its row. After reset, and after
+a frame ends, the engine is idle and drops pixel beats until a frame start.
+
+6.4 Flush
+---------
+
+The last four output rows of a frame need rows below it, which the sensor does
+not send. The engine measures the period of the last two rows,
+P = min(t(H-1) - t(H-2), 65535), and starts four virtual rows H to H+3 at
+t(H-1) + P, + 2P, + 3P and + 4P. A virtual row takes no input and has no row
+slots, so input during the flush is handled as outside any row. A virtual row
+reads and writes the line buffer like a real row, and the fill of section 3
+stands in for the rows below the frame. Because the guard held at row H-1, P >= N + HB_MIN,
+and the virtual rows keep the spacing of the real ones. A virtual row counts as
+a row start for the guard. When a virtual row and a frame start fall on one
+edge, the virtual row is taken first, so the frame start fails the guard and is
+dropped. The frame ends at t(H+3) + N, after the N groups of row H+3.
+
+6.5 Output and latency
+----------------------
+
+While row r, real or virtual, is processed, with 4 <= r <= H+3, output row
+y = r-4 is produced. Output group b of output row y is presented at edge
+t(r) + b + L, with L = 28. ``out_valid`` = 1 marks it, ``out_sol`` = 1 marks
+group 0, and ``out_sof`` = 1 marks group 0 of output row 0. At every other edge
+``out_valid``, ``out_sof`` and ``out_sol`` are 0. Output rows 0 to H-1 leave in
+order, N beats each, back to back within a row.
+
+Raw group b of row y is sampled at t(y) + b, and output group b of the same row
+is presented at t(y+4) + b + 28. The latency is therefore t(y+4) - t(y) + 28
+edges for every pixel, four row times plus 28 cycles, which meets the bound of
+four row times plus 40 cycles with 12 cycles to spare. Four row times are the
+least that a 5x5 window in each of two passes allows, because the guide of row
+y+2 needs raw row y+4 and the chroma of row y needs the guide of row y+2. The
+full-width workload, with rows every 2,160 edges, has a latency of
+4 * 2,160 + 28 = 8,668 cycles.
+
+6.6 Throughput
+--------------
+
+One group of four pixels enters in every row slot, so the throughput is 4 pixels
+per cycle. An 8,160-pixel row is 2,040 slots, and with 120 blanking edges a row
+starts every 2,160 cycles, which is 1.44 us at 1.5 GHz. Output rows leave at the
+same period, and the flush keeps it with P = 2,160.
+
+6.7 One row in flight
+---------------------
+
+The last output beat of a row starting at t is presented at t + N - 1 + 28, and
+the next row cannot start before t + N + 32, because L = 28 < HB_MIN = 32. Every
+computation and line-buffer access of a row therefore ends before the next row's
+first group enters. The row index, colour phase and fill codes are per-row
+registers loaded at each row start, and active registers loaded at a frame start
+never meet work in flight.
+
+7. Line buffer
+==============
+
+7.1 Contents and word layout
+----------------------------
+
+While raw row r arrives, the guide pass produces guide row r-2 from raw rows r-4
+to r, and the chroma pass produces output row r-4 from raw rows r-6 to r-2 and
+guide rows r-6 to r-2. The line buffer therefore holds raw rows r-6 to r-1 (six)
+and guide rows r-6 to r-3 (four), since guide row r-2 comes from the guide pass
+in the same row time.
+
+One word holds one group of every buffered row. A raw word is 6 rows of 4
+pixels of 10 bits, 240 bits, and a guide word is 4 rows of 4 values of 12 bits,
+192 bits. Both are stored in 256-bit words, with the bits above 240 and 192
+written as 0. The layouts are given below, as read in row time r, with lane l of
+a row in bits 10l+9 to 10l (raw) or 12l+11 to 12l (guide) of its field.
+
+==========  ======================  ==============================
+Word        Bits                    Content
+==========  ======================  ==============================
+Raw         40i+39 to 40i           raw row r-6+i, i = 0 to 5
+Raw         255 to 240              0
+Guide       48i+47 to 48i           guide row r-6+i, i = 0 to 3
+Guide       255 to 192              0
+==========  ======================  ==============================
+
+Write W in row time r-1 stores rows r-6 to r-1. These are fields 1 to 5 of the
+raw word read in that row time, moved down by one field, with the new row r-1
+in field 5, and the guide word is formed in the same way. The shift by one row
+is wiring, and no row rotation is needed.
+
+7.2 Banks
+---------
+
+The buffer uses eight raw banks and eight guide banks, each one
+``fakeram7_256x256`` macro of 256 words. Group g of a row is held in bank g mod 8
+at address floor(g / 8). Eight banks of 256 words hold 2,048 groups, which is
+the largest WIDTH, and a full-width row of 2,040 groups uses 255 addresses in
+every bank. The sixteen macros hold 16 * 256 * 256 = 1,048,576 bits.
+
+7.3 Accesses
+------------
+
+Each group of each row, real or virtual, needs three accesses.
+
+* Read A reads the raw word of group g for the guide window (rows r-4 to r-1,
+  160 bits), to meet raw group g of row r.
+* Read B reads the raw and guide words of group g for the window register file
+  (432 bits).
+* Write W writes raw rows r-5 to r and guide rows r-5 to r-2 of group g (432
+  bits) when the group leaves the window register file.
+
+The raw bank of group g sees all three accesses, and the guide bank sees read B
+and write W. The macro's read data is valid only in the cycle after a read.
+
+Each access of group g of a row starting at t is made at edge t + g + o, with a
+fixed offset o_A, o_B or o_W for read A, read B and write W. The offsets meet
+three rules.
+
+* 0 <= o_A < o_B < o_W < HB_MIN = 32.
+* o_A, o_B and o_W differ modulo 8.
+* They are the same for every row, real or virtual, and do not depend on
+  ``in_valid``.
+
+Read A of group 0 cannot be made before the row start has been sampled, so
+every access of a group comes at or after its slot, and the input group is
+delayed to meet read A. No access is made in the blanking ahead of a row. The
+offsets are internal to the line buffer and are not seen at the ports.
+
+7.4 Freedom from bank conflicts
+-------------------------------
+
+Each bank is single-ported, so no two accesses may meet in one bank at one edge.
+At an edge e within one row, the three accesses address groups e - t - o_A,
+e - t - o_B and e - t - o_W. Their banks differ because the offsets differ
+modulo 8.
+
+Across rows, the last access of a row starting at t is write W of group N-1, at
+t + N - 1 + o_W <= t + N + 30. The first access of the next row is read A of
+group 0, at t' + o_A >= t + N + 32 by the guard. Two rows therefore never access
+the buffer at one edge, whatever the blanking, because HB_MIN exceeds the
+longest offset. The blanking length enters the schedule only through this
+separation, so every residue modulo 8 is free of conflicts. The flush keeps the
+same separation, since P >= N + HB_MIN.
+
+The order of data is kept as well. Within a row, reads A and B of group g
+precede write W of group g, so they read the old word. The next row reads group
+g at t' + g + o_A > t + g + o_W, so it reads the new word. Gaps of ``in_valid``
+do not move any access, because the row runs on slots. A reset clears the valid
+flags of every access at edge k+3 (section 9), so a row cut by reset issues no
+further access, and the first row after the release finds every bank free.
+
+8. Window register file
+=======================
+
+The window register file holds three group slots, which are 12 columns. The
+window of lane l of centre group b spans columns 4b+l-2 to 4b+l+2, which lie in
+groups b-1, b and b+1 for every lane. Each slot holds raw rows r-6 to r-1 and
+guide rows r-6 to r-2 of one group, as listed below.
+
+======================  ===============================  ==========
+Content                 Size                             Bits
+======================  ===============================  ==========
+Raw rows of a slot      6 rows * 4 pixels * 10 bits      240
+Guide rows of a slot    5 rows * 4 values * 12 bits      240
+Three slots             3 * 480                          1,440
+======================  ===============================  ==========
+
+Write port 0 writes the 432-bit read-B word of the group that enters. Write port
+1 writes guide row r-2 of the same group (48 bits) from the guide pass, in the
+same cycle. The slot that is evicted gives write W its raw rows r-5 to r-1 and
+guide rows r-5 to r-2, and raw row r comes from an input delay line.
+
+The file is read by 32 ports, eight for each lane, and each port returns the
+raw and guide values of one site (22 bits). Port k of a lane returns sample k of
+the set of section 5.2, through the fill of section 3, with a used flag. A port
+is addressed by its lane's colour phase and by the row and column fill codes,
+and its value reaches the lane register in one cycle. Each lane also reads its
+centre raw and guide values.
+
+A port's multiplexer needs only the sites that its lane can address over every
+colour phase, both column origins and every fill case, within the 5 rows by 8
+columns of the window. The number of such sites for each port is given below,
+180 in all, where a multiplexer over the whole window would take 40 sites for
+every port, 1,280 in all.
+
+====  ======  ======  ======  ======  ======  ======  ======  ======  =====
+Lane  Port 0  Port 1  Port 2  Port 3  Port 4  Port 5  Port 6  Port 7  Total
+====  ======  ======  ======  ======  ======  ======  ======  ======  =====
+0     8       8       5       8       8       5       4       4       50
+1     8       5       5       8       5       5       4       2       42
+2     5       5       8       5       5       8       2       2       40
+3     5       8       8       5       8       8       2       4       48
+====  ======  ======  ======  ======  ======  ======  ======  ======  =====
+
+9. Reset
+========
+
+The block has one clock and one reset. ``rst_n`` is synchronous and active low.
+It passes a port register and two stages of a pipelined reset tree, so every
+reset path is timed in one cycle. Reset clears the control state and every valid
+flag and loads the register defaults in the shadow and the active registers.
+Datapath registers and SRAM contents are undefined after reset, and the
+phase-detect bus is not reset. A clock gate in front of a register with a reset
+value is enabled while reset is active.
+
+If ``rst_n`` is first sampled low at edge k and first sampled high again at edge
+m, the ports behave as follows.
+
+===================  ==========================================================
+Edge                 Behaviour
+===================  ==========================================================
+k, k+1               Input is handled normally, and its effect is then cleared
+k+1 to k+3           Outputs are presented as without reset
+k+2 to m+1           Input is dropped
+k+3 to m+2           Every control register is cleared
+k+4 to a new frame   ``out_valid``, ``out_sof`` and ``out_sol`` are presented 0
+m+2                  First edge whose input can be accepted
+===================  ==========================================================
+
+The entry latency is therefore three edges to the control registers and four to
+the output pins, and the recovery latency is two edges at the input. Input
+sampled from k+2 to m+1 would be taken at edges k+3 to m+2, while the control
+registers are in reset, so no input is accepted while the logic behind the port
+is in reset. After the release ``out_valid`` stays 0 until the first output row of a new frame, which
+cannot come before m + 2 + 4 * (N + HB_MIN) + 28.
+
+The minimum reset length is RESET_MIN = 4 consecutive low samples. Four edges
+are the depth from the ``rst_n`` pin to the output pins, three stages to the
+control registers and one through the output port registers. With m >= k + 4,
+``out_valid`` has been presented low at edge k+4 <= m, so the reset is seen at
+every port no later than the edge at which its release is sampled, and the
+control registers are held in reset for at least the four edges k+3 to k+6. Every valid flag is cleared on the
+same edge, so the depth of the datapath pipelines adds nothing to the minimum.
+
+10. Blanking
+============
+
+The minimum horizontal blanking is HB_MIN = 32 edges, from the end of a row's
+slots to the next row start (t_new - t_prev >= N + 32). It covers the latency of
+28 edges and the longest line-buffer offset (sections 6.7 and 7.4). The
+full-width workload uses 120.
+
+The minimum vertical blanking follows from the flush. The next frame start must
+come at or after t(H-1) + 4P + N + HB_MIN, which is 4P + 32 edges after the
+slots of the last row. With P = 2,160 this is 8,672 edges, or 5.78 us at
+1.5 GHz. A frame start that passes the guard earlier abandons the flush, and the
+last output rows of the frame are lost. A frame start that fails the guard is
+dropped.
