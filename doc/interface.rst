@@ -19,7 +19,7 @@ sampled low (section 6).
 ============  =====  ===  =====  ==========================================  ============
 Port          Edge   Dir  Width  Function                                    In reset
 ============  =====  ===  =====  ==========================================  ============
-pix_clk       North  in   1      Pixel clock, rising edge
+pix_clk       North  in   1      Pixel clock, 1.5 GHz, rising edge
 rst_n         North  in   1      Synchronous reset, active low
 in_valid      North  in   1      Beat present
 in_sof        North  in   1      Frame start or header, with in_valid
@@ -61,8 +61,8 @@ in_valid  in_sof  in_sol  Beat
 1         1       0       Header beat of a configuration packet
 ========  ======  ======  ====================================================
 
-No pixel beat carries ``in_sof`` = 1 with ``in_sol`` = 0, so a header cannot be
-mistaken for pixels outside rows.
+No pixel beat carries ``in_sof`` = 1 with ``in_sol`` = 0, so pixel beats outside
+rows are never taken for a header.
 
 2.2 Rows and row slots
 ----------------------
