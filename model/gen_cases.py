@@ -484,6 +484,23 @@ def run_reset():
     s.packet([(ADDRESS_WIDTH, 24), (ADDRESS_HEIGHT, 8), (ADDRESS_CFA, 2)])
     image = scene(s.rng, 8, 96, "smooth")
     starts, period, end = s.frame(image, s.edge + 2, [32] * 7)
+
+    # Reset in a row, frame start at m + 2 accepted with the defaults
+    s.idle_until(end + 4)
+    s.configure(16, 8, 3)
+    image = scene(s.rng, 8, 64, "random")
+    t0 = s.edge + 4
+    for r in range(3):
+        s.row(image[r], t0 + 50 * r, sof=(r == 0))
+    t3 = t0 + 150
+    reset_run_row(s, image[3], t3, 8, minimum, header_data=False)
+    m = t3 + 8 + minimum
+    s.beats[m + 2] = Beat(1, 1, 1, 1, s.beats[m + 2].data)
+    s.expect(t3 + 10, "reset")
+    s.expect(m + 2, "frame_start", width=2040, height=6144)
+    s.idle_until(m + 2 + 2040 + 4)
+    s.configure(16, 8, 3)
+    starts, period, end = s.frame(image, m + 2 + 2040 + HB_MIN, [32] * 7)
     s.idle_until(end)
     return s
 

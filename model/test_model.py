@@ -229,7 +229,7 @@ class FrameAgainstSites(unittest.TestCase):
 
 
 def small_frame_stimulus(raw, period=48, reset_at=None, reset_length=4):
-    """Reset, a packet and one frame of 16 groups; returns the beats and row starts."""
+    """Returns the beats and row starts of a reset, a packet and a frame of 16 groups."""
     height = raw.shape[0]
     beats = [Beat(0) for _ in range(6)] + [Beat(1) for _ in range(4)]
     beats.append(Beat(1, 1, 1, 0, (0xA5 << 32) | 2))
