@@ -473,7 +473,7 @@ The order of data is kept as well. Within a row, reads A and B of group g
 precede write W of group g, so they read the old word. The next row reads group
 g at t' + g + o_A > t + g + o_W, so it reads the new word. Gaps of ``in_valid``
 do not move any access, because the row runs on slots. A reset clears the valid
-flags of every access at edge k+3 (section 9), so a row cut by reset issues no
+flags of every access at edge k+3 (section 9), so a row cut by reset makes no
 further access, and the first row after the release finds every bank free.
 
 8. Window register file
