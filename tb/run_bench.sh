@@ -41,8 +41,8 @@ failed=0
 sources=()
 includes=()
 if [ -f design.json ]; then
-  mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-  mapfile -t includes < <(python3 -c 'import json; print("\n".join(json.load(open("design.json")).get("inc") or []))')
+  mapfile -t sources < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+  mapfile -t includes < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json")).get("inc") or []]')
 else
   sources=(rtl/*.v)
 fi
