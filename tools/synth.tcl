@@ -36,8 +36,9 @@ set_dont_use [concat $flops_without_scan $instantiated_only $weak_drives $slvt_r
 read_lef {*}$::env(LEF)
 flow_source $::env(RC_FILE)
 
-# SLVT counts as 40% larger than its RVT twin, against the specification's cap of 25% of instances.
-set_layout_estimate -figures {leak_price 0.4}
+# SLVT counts as 40% larger than its RVT twin, against the specification's cap of 25% of
+# instances. A late derate of 5% beyond the SDC's leaves room for what placement loses.
+set_layout_estimate -figures {leak_price 0.4 derate 0.05}
 
 # ------------------------------------------------------------------------------
 # Registers as written
@@ -59,7 +60,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells_by_module.txt
