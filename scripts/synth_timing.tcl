@@ -28,7 +28,7 @@ group_path -name sram_read    -from $srams
 group_path -name sram_write   -to   $srams
 
 # Window read, into the lane registers
-set lane_registers [get_cells -quiet {*window_register_file*lane_*}]
+set lane_registers [get_cells -quiet {window_file.lane_*}]
 if {[llength $lane_registers]} {
     group_path -name window_read -to $lane_registers
 }
