@@ -1,0 +1,135 @@
+# ==============================================================================
+# floorplan.tcl
+# Outline, SRAM array, keep-outs, taps, grid and pins
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+
+# Outline
+# Die and core share one box, with no margin between them. Where the box is
+# not a whole number of rows and sites, the core stops at the last full one.
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $outline_width $outline_height] \
+    -core_area [list 0 0 $outline_width $outline_height]
+source $platform_dir/openRoad/make_tracks.tcl
+set_flow_routing_layers
+set core [$block getCoreArea]
+set core_width  [ord::dbu_to_microns [$core xMax]]
+set core_height [ord::dbu_to_microns [$core yMax]]
+
+# SRAM array
+# Raw banks fill the west half and guide banks the east half. Bank k stands in
+# row k/4 (south first) and at distance k%4 from the centre column, so that raw
+# and guide banks of one index mirror each other. Columns pair up around the
+# vertical channels with their pins facing, and the north row is flipped so
+# that clock and address pins face the middle channel.
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_width  [ord::dbu_to_microns [$sram getWidth]]
+set macro_height [ord::dbu_to_microns [$sram getHeight]]
+set half_width   [expr {4 * $macro_width + 2 * $channel_width}]
+set centre_width [expr {$core_width - 2 * $half_width}]
+set column_x [list \
+    0.0 \
+    [expr {$macro_width + $channel_width}] \
+    [expr {2 * $macro_width + $channel_width}] \
+    [expr {3 * $macro_width + 2 * $channel_width}]]
+foreach x [lrange $column_x 0 3] {
+    lappend column_x [expr {$x + $half_width + $centre_width}]
+}
+set column_pins_east {1 0 1 0 1 0 1 0}
+set row_y [list 0.0 [expr {$core_height - $macro_height}]]
+
+set placed_macros 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set name [$inst getName]
+    set plain_name [string map {\\ {}} $name]
+    if {[regexp $raw_bank_pattern $plain_name -> bank]} {
+        set column [expr {3 - $bank % 4}]
+    } elseif {[regexp $guide_bank_pattern $plain_name -> bank]} {
+        set column [expr {4 + $bank % 4}]
+    } else {
+        error "SRAM $name belongs to neither bank group"
+    }
+    set row [expr {$bank / 4}]
+    set orient [lindex {{R0 MY} {MX R180}} $row [lindex $column_pins_east $column]]
+    place_macro -macro_name $name -exact -orientation $orient \
+        -location [list [lindex $column_x $column] [lindex $row_y $row]]
+    $inst setPlacementStatus FIRM
+    incr placed_macros
+}
+if {$placed_macros != 16} {
+    error "found $placed_macros SRAMs, expected 16"
+}
+
+# Keep-outs
+# Rows stop a little short of the pin edges, which leaves the pins' escape on
+# M4 free, and one row short of the edges that face the middle channel.
+set halo_x [ord::microns_to_dbu $halo_pin_side]
+set halo_y [ord::microns_to_dbu $halo_row_side]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setHalo $halo_x $halo_y $halo_x $halo_y 0
+    }
+}
+cut_rows -endcap_master $tap_master \
+    -halo_width_x $halo_pin_side -halo_width_y $halo_row_side
+
+# Taps
+tapcell -tapcell_master $tap_master -endcap_master $tap_master \
+    -distance $tap_distance \
+    -halo_width_x $halo_pin_side -halo_width_y $halo_row_side
+
+# Taps in short rows
+# The stock rule may leave a short row beside a macro without a tap. Every
+# row is walked, and taps go into any stretch that lies farther than the
+# kit's limit from the nearest tap of its row.
+set tap [[ord::get_db] findMaster $tap_master]
+set site_width [[$tap getSite] getWidth]
+set reach [ord::microns_to_dbu $tap_limit]
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        dict lappend taps_by_row [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+    }
+}
+set added_taps 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set xs {}
+    if {[dict exists $taps_by_row $y]} {
+        foreach x [dict get $taps_by_row $y] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                lappend xs $x
+            }
+        }
+    }
+    set xs [lsort -integer $xs]
+    set ends [concat [list [expr {[$box xMin] - $reach}]] $xs [list [expr {[$box xMax] + $reach}]]]
+    foreach left [lrange $ends 0 end-1] right [lrange $ends 1 end] {
+        set pieces [expr {($right - $left + 2 * $reach - 1) / (2 * $reach)}]
+        for {set piece 1} {$piece < $pieces} {incr piece} {
+            set x [expr {$left + ($right - $left) * $piece / $pieces}]
+            set x [expr {max([$box xMin], min([$box xMax] - [$tap getWidth], $x))}]
+            set x [expr {[$box xMin] + ($x - [$box xMin]) / $site_width * $site_width}]
+            set inst [odb::dbInst_create $block $tap "TAP_SHORT_ROW_$added_taps"]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            incr added_taps
+        }
+    }
+}
+puts "taps added in short rows: $added_taps"
+
+# Power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+# Pins
+source [file join [file dirname [info script]] pins.tcl]
+
+write_db $::env(FLOW_RESULTS)/1_floorplan.odb

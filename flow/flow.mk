@@ -1,0 +1,100 @@
+# ==============================================================================
+# flow.mk
+# Floorplan, scan and placement stages of the launceston block
+# ==============================================================================
+#
+# Included by the top Makefile, which gives SYNTH_NETLIST, FUNC_SDC, THREADS
+# and stamped. Each stage saves its database, and runs again only when the
+# content of its inputs has changed.
+
+include tools/pnr.mk
+
+PNR_DIR      := build/pnr
+PNR_REPORTS  := $(PNR_DIR)/reports
+PNR_NETLIST  ?= $(SYNTH_NETLIST)
+PNR_SDC      ?= $(FUNC_SDC)
+OPENROAD     ?= openroad
+
+FLOW_COMMON  := flow/settings.tcl flow/setup.tcl tools/pnr.mk flow/flow.mk $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+layout_environment = FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+    FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC="$(PNR_SDC)" FLOW_RESULTS=$(PNR_DIR) FLOW_REPORTS=$(PNR_REPORTS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl
+
+floorplan:
+	@$(call stamped,$(PNR_DIR)/1_floorplan.sha256,$(FLOORPLAN_INPUTS),$(PNR_DIR)/1_floorplan.odb,$(MAKE) --no-print-directory floorplan-run)
+
+floorplan-run:
+	mkdir -p $(PNR_REPORTS)
+	$(layout_environment) $(call layout_run,flow/floorplan.tcl,$(PNR_REPORTS)/1_floorplan.log)
+
+# ------------------------------------------------------------------------------
+# Scan flops, first placement and chains
+# ------------------------------------------------------------------------------
+SCAN_INPUTS = $(PNR_DIR)/1_floorplan.sha256 $(FLOW_COMMON) flow/scan.tcl flow/regions.tcl
+
+flow-scan: floorplan
+	@$(call stamped,$(PNR_DIR)/2_scan.sha256,$(SCAN_INPUTS),$(PNR_DIR)/2_scan.odb,$(MAKE) --no-print-directory scan-run)
+
+scan-run:
+	$(layout_environment) FLOW_DB_IN=$(PNR_DIR)/1_floorplan.odb \
+	    $(call layout_run,flow/scan.tcl,$(PNR_REPORTS)/2_scan.log)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+PLACE_INPUTS = $(PNR_DIR)/2_scan.sha256 $(FLOW_COMMON) flow/place.tcl flow/regions.tcl
+
+flow-place: flow-scan
+	@$(call stamped,$(PNR_DIR)/3_place.sha256,$(PLACE_INPUTS),$(PNR_DIR)/3_place.odb,$(MAKE) --no-print-directory place-run)
+
+place-run:
+	$(layout_environment) FLOW_DB_IN=$(PNR_DIR)/2_scan.odb \
+	    $(call layout_run,flow/place.tcl,$(PNR_REPORTS)/3_place.log)
+	grep -h "^worst slack\|^tns" $(PNR_REPORTS)/3_place.log
+
+.PHONY: floorplan floorplan-run flow-scan scan-run flow-place place-run
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+check_environment = CHECK_SETTINGS=flow/settings.tcl CHECK_PIN_ORDER=$(PNR_DIR)/pd_pin_order.csv \
+    CHECK_START_DEF=$(PNR_DIR)/2_scan.def
+
+flow-check-floorplan:
+	$(check_environment) CHECK_DEF=$(PNR_DIR)/launceston.placed.def \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB"
+
+# The check must fail on a layout with a north-row macro unflipped and pd_in[0]
+# moved to the top of the west edge, and on settings that ask for 15 chains.
+BAD_DIR := $(PNR_DIR)/bad
+
+check-floorplan-bad:
+	mkdir -p $(BAD_DIR)
+	awk '!macro && /fakeram7_256x256 \+ FIXED .*\) (FS|S) \+ HALO/ { sub(/\) (FS|S) \+ HALO/, ") N + HALO"); macro = 1 } \
+	    /^    - pd_in\[0\] / { pin = 1 } \
+	    pin && /\+ FIXED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 35 189000 )"); pin = 0 } { print }' \
+	    $(PNR_DIR)/launceston.placed.def > $(BAD_DIR)/launceston.placed.def
+	sed 's/^set scan_chain_count .*/set scan_chain_count 15/' flow/settings.tcl > $(BAD_DIR)/settings.tcl
+	status=0; $(check_environment) CHECK_SETTINGS=$(BAD_DIR)/settings.tcl CHECK_DEF=$(BAD_DIR)/launceston.placed.def \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1 || status=$$?; \
+	grep "^FAIL" $(BAD_DIR)/check.log; \
+	test $$status -eq 1 && grep -q "^FAIL macro_orientation" $(BAD_DIR)/check.log \
+	    && grep -q "^FAIL pin_order" $(BAD_DIR)/check.log && grep -q "^FAIL scan_chains" $(BAD_DIR)/check.log \
+	    && echo "check-floorplan-bad: the check failed as it must"
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+layout-image:
+	mkdir -p $(PNR_DIR)/image
+	IMAGE_DEF=$(PNR_DIR)/launceston.placed.def IMAGE_PNG=$(PNR_DIR)/image/layout_full.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl > $(PNR_DIR)/image/image.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/image/image.log; exit 1; }
+	python3 scripts/shrink_png.py $(PNR_DIR)/image/layout_full.png doc/images/layout.png 2
+
+.PHONY: flow-check-floorplan check-floorplan-bad layout-image

@@ -1,0 +1,60 @@
+# ==============================================================================
+# settings.tcl
+# Layout settings of the launceston block by stage
+# ==============================================================================
+
+# Design
+set design_name      launceston
+
+# Kit
+set platform_dir     $::env(FLOW_HOME)/platforms/asap7
+set site_name        asap7sc7p5t
+set tap_master       TAPCELL_ASAP7_75t_R
+set sram_master      fakeram7_256x256
+
+# Outline
+# The outline is derived in the physical section of the specification from the
+# first synthesized area at 56% starting utilization. Height is a whole number
+# of rows, so that the rows fill the core exactly.
+set outline_height   190.50
+set outline_width    [expr {2.0 * $outline_height}]
+set utilization_goal 0.56
+set region_limit     0.70
+
+# Macro array
+set channel_width    10.0
+set raw_bank_pattern   {raw_bank\[(\d+)\]}
+set guide_bank_pattern {guide_bank\[(\d+)\]}
+
+# Keep-outs
+set halo_pin_side    1.08
+set halo_row_side    0.54
+set tap_distance     25.0
+set tap_limit        30.0
+
+# Pins
+set edge_pin_layer_north_south M5
+set edge_pin_layer_west_east   M6
+set north_pin_span   60.0
+set south_pin_span   40.0
+
+# Power grid
+set rail_width       0.018
+set m5_width         0.120
+set m5_pitch         10.80
+set m6_width         0.288
+set m6_pitch         10.80
+set m7_width         0.544
+set m7_pitch         21.60
+
+# Scan
+set scan_chain_count 16
+
+# Placement
+set placement_density 0.62
+set setup_margin      0.0
+
+# Routing
+set signal_layers    {M2 M7}
+set clock_layers     {M5 M7}
+set top_layer        M7
