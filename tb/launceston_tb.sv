@@ -418,7 +418,7 @@ module launceston_tb;
       case_folder = "tests/cases";
     if (period_ns <= 0.0)
       fatal_setup("period_ns must be positive");
-    workload       = (test_name == "workload");
+    workload       = (test_name == "workload") || $test$plusargs("workload");
     half_period    = period_ns / 2.0;
     quarter_period = period_ns / 4.0;
     void'($urandom(seed));
@@ -450,14 +450,17 @@ module launceston_tb;
   // Watchdog
   // ==========================================================================
 
-  // The edge loop ends by itself, so this fires only if simulated time
-  // stops advancing with the clock or the loop never starts.
+  // The edge loop ends by itself, so this fires only if the loop stalls.
+  // A shorter limit (+watchdog_edges) shows that it fires.
   initial begin : watchdog
+    int limit;
     #1;
     wait (case_edges > 0);
-    #((case_edges + 64) * period_ns);
+    if (!$value$plusargs("watchdog_edges=%d", limit))
+      limit = case_edges + 64;
+    #(limit * period_ns);
     if (!finished) begin
-      $display("ERROR watchdog after %0d edges", case_edges + 64);
+      $display("ERROR watchdog after %0d edges", limit);
       $display("BENCH FAIL");
       $finish;
     end

@@ -15,7 +15,7 @@ period_ns=0.6666
 selected=()
 while [ $# -gt 0 ]; do
   case $1 in
-    verilator|four-state|reset) mode=$1 ;;
+    verilator|four-state|reset|faults) mode=$1 ;;
     --seed) seed=$2; shift ;;
     --test) selected+=("$2"); shift ;;
     *) echo "run_bench.sh: unknown argument $1" >&2; exit 2 ;;
@@ -222,7 +222,66 @@ run_reset_check() {
   fi
 }
 
+# ============================================================================
+# Broken cases
+# ============================================================================
+
+# Each broken case must fail with its own message, which shows that the
+# check behind that message can fail.
+run_faults() {
+  local folder=$build/faults
+  local model=$folder/verilator
+  local binary=$model/Vlaunceston_tb
+  local list=$folder/launceston_replay.f
+  local name
+  local simulator
+  local extra
+  local message
+  local log
+  local status
+  local started
+
+  rm -rf "$folder/cases"
+  if ! python3 tb/faults/make_faults.py --cases tests/cases --out "$folder/cases"; then
+    record "broken cases" FAIL 0
+    return
+  fi
+
+  rm -f "$binary"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps --top-module launceston_tb -Mdir "$model" \
+    tb/faults/launceston_replay.v tb/launceston_tb.sv > "$logs/faults_build.log" 2>&1
+  if [ ! -x "$binary" ]; then
+    grep -m 20 '%Error' "$logs/faults_build.log"
+    record "broken cases build" FAIL 0
+    return
+  fi
+  printf '%s\n' tb/faults/launceston_replay.v tb/launceston_tb.sv > "$list"
+
+  while IFS='|' read -r name simulator extra message; do
+    log=$logs/fault_$name.log
+    started=$(now)
+    # shellcheck disable=SC2086
+    set -- "+test=$name" "+cases=$folder/cases" "+replay=$folder/cases/$name.replay.hex" $extra
+    if [ "$simulator" = four-state ]; then
+      tools/simulate.sh "$list" launceston_tb "$seed" "$folder/work" "$@" "+period_ns=$period_ns" > "$log" 2>&1
+    else
+      "$binary" "$@" "+period_ns=$period_ns" > "$log" 2>&1
+    fi
+    status=$?
+    if [ -n "$message" ] && ! judge "$log" "$status" && grep -q -F "$message" "$log"; then
+      record "fault $name" PASS "$(elapsed "$started" "$(now)")"
+    else
+      record "fault $name" FAIL "$(elapsed "$started" "$(now)")"
+      echo "  expected a failure with: $message"
+    fi
+  done < "$folder/cases/faults.list"
+}
+
 case $mode in
+  faults)
+    run_faults
+    ;;
   verilator)
     run_verilator
     ;;
