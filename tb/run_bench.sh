@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_bench.sh
-# Builds and runs the testbench runs
+# Builds and runs the top-level testbench
 # ============================================================================
 
 set -u
@@ -15,7 +15,7 @@ period_ns=0.6666
 selected=()
 while [ $# -gt 0 ]; do
   case $1 in
-    verilator|four-state|reset|faults) mode=$1 ;;
+    verilator|four-state|reset|faults|random-start) mode=$1 ;;
     --seed) seed=$2; shift ;;
     --test) selected+=("$2"); shift ;;
     *) echo "run_bench.sh: unknown argument $1" >&2; exit 2 ;;
@@ -84,7 +84,7 @@ record() {
   local name=$1
   local verdict=$2
   local seconds=$3
-  printf '%-22s %-5s %6.1f s\n' "$name" "$verdict" "$seconds"
+  printf '%-30s %-5s %6.1f s\n' "$name" "$verdict" "$seconds"
   if [ "$verdict" = PASS ]; then
     passed=$((passed + 1))
   else
@@ -104,29 +104,37 @@ elapsed() {
 # Verilator runs
 # ============================================================================
 
-run_verilator() {
-  local model=$build/verilator
-  local binary=$model/Vlaunceston_tb
+# A stale binary is removed first, so a failed build can't run old code.
+build_model() {
+  local model=$1
+  local log=$2
+  shift 2
   local include_flags=()
-  local started
   local include
+  local started
 
   for include in "${includes[@]}"; do
     include_flags+=("-I$include")
   done
 
-  rm -f "$binary"
-  echo "building in $model"
+  rm -f "$model/Vlaunceston_tb"
   started=$(now)
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module launceston_tb -Mdir "$model" \
-    "${include_flags[@]}" "${sources[@]}" tb/launceston_tb.sv > "$logs/build.log" 2>&1
-  if [ ! -x "$binary" ]; then
-    grep -m 20 '%Error' "$logs/build.log"
-    record build FAIL "$(elapsed "$started" "$(now)")"
-    return
+    "${include_flags[@]}" "$@" > "$log" 2>&1
+  if [ ! -x "$model/Vlaunceston_tb" ]; then
+    grep -m 20 '%Error' "$log"
+    record "build $model" FAIL "$(elapsed "$started" "$(now)")"
+    return 1
   fi
-  echo "built in $(printf '%.0f' "$(elapsed "$started" "$(now)")") s"
+  echo "built $model in $(printf '%.0f' "$(elapsed "$started" "$(now)")") s"
+}
+
+run_verilator() {
+  local binary=$build/verilator/Vlaunceston_tb
+  local started
+
+  build_model "$build/verilator" "$logs/build.log" "${sources[@]}" tb/launceston_tb.sv || return
 
   local total_started
   local name
@@ -147,6 +155,44 @@ run_verilator() {
     grep '^FIGURE' "$log" | grep -v 'FIGURE cycles' | sed 's/^/  /'
   done
   printf 'all runs %.1f s\n' "$(elapsed "$total_started" "$(now)")"
+}
+
+# ============================================================================
+# Random start states
+# ============================================================================
+
+# Netlist simulations start from random states and from all ones, so the
+# runs are repeated from such starts on the RTL.
+run_random_start() {
+  local binary=$build/random_start/Vlaunceston_tb
+  local start
+  local name
+  local log
+  local status
+  local started
+
+  build_model "$build/random_start" "$logs/random_start_build.log" \
+    --x-initial unique --x-assign unique "${sources[@]}" tb/launceston_tb.sv || return
+
+  for start in 1 2 3 ones; do
+    for name in "${tests[@]}"; do
+      log=$logs/random_start_${start}_$name.log
+      started=$(now)
+      if [ "$start" = ones ]; then
+        "$binary" +verilator+rand+reset+1 "+test=$name" "+seed=$seed" "+period_ns=$period_ns" > "$log" 2>&1
+      else
+        "$binary" +verilator+rand+reset+2 "+verilator+seed+$start" \
+          "+test=$name" "+seed=$start" "+period_ns=$period_ns" > "$log" 2>&1
+      fi
+      status=$?
+      if judge "$log" "$status"; then
+        record "start $start test=$name" PASS "$(elapsed "$started" "$(now)")"
+      else
+        record "start $start test=$name" FAIL "$(elapsed "$started" "$(now)")"
+        grep -m 5 -E 'ERROR|%Error' "$log"
+      fi
+    done
+  done
 }
 
 # ============================================================================
@@ -182,7 +228,7 @@ run_four_state() {
       record "four-state test=$name" PASS "$(elapsed "$started" "$(now)")"
     else
       record "four-state test=$name" FAIL "$(elapsed "$started" "$(now)")"
-      grep -m 5 -E 'ERROR|rror' "$log"
+      grep -m 5 -E 'ERROR|error' "$log"
     fi
   done
 }
@@ -206,7 +252,7 @@ run_reset_check() {
     record "reset check" PASS "$(elapsed "$started" "$(now)")"
   else
     record "reset check" FAIL "$(elapsed "$started" "$(now)")"
-    grep -m 5 -E 'ERROR|rror' "$log"
+    grep -m 5 -E 'ERROR|error' "$log"
   fi
 
   log=$logs/reset_x_no_reset.log
@@ -247,21 +293,12 @@ run_faults() {
     return
   fi
 
-  rm -f "$binary"
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --top-module launceston_tb -Mdir "$model" \
-    tb/faults/launceston_replay.v tb/launceston_tb.sv > "$logs/faults_build.log" 2>&1
-  if [ ! -x "$binary" ]; then
-    grep -m 20 '%Error' "$logs/faults_build.log"
-    record "broken cases build" FAIL 0
-    return
-  fi
+  build_model "$model" "$logs/faults_build.log" tb/faults/launceston_replay.v tb/launceston_tb.sv || return
   printf '%s\n' tb/faults/launceston_replay.v tb/launceston_tb.sv > "$list"
 
   while IFS='|' read -r name simulator extra message; do
     log=$logs/fault_$name.log
     started=$(now)
-    # shellcheck disable=SC2086
     set -- "+test=$name" "+cases=$folder/cases" "+replay=$folder/cases/$name.replay.hex" $extra
     if [ "$simulator" = four-state ]; then
       tools/simulate.sh "$list" launceston_tb "$seed" "$folder/work" "$@" "+period_ns=$period_ns" > "$log" 2>&1
@@ -279,6 +316,9 @@ run_faults() {
 }
 
 case $mode in
+  random-start)
+    run_random_start
+    ;;
   faults)
     run_faults
     ;;
