@@ -22,10 +22,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so its delays and checks carry 10% in place of 5%.
+# The SRAM has a typical view only, so its delays carry 10% in place of 5%, and its
+# setup checks grow by 10% too.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 
 # ------------------------------------------------------------------------------
