@@ -58,8 +58,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/launceston_func.sdc",
-      "constraints/launceston_shift.sdc"
+      "constraints/launceston_func.sdc"
     ]
   },
   "goal": null,

@@ -41,3 +41,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Scan ports in functional mode
+# ------------------------------------------------------------------------------
+# The scan ports stand on the north edge with the pixel input and carry its budgets.
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.270]
