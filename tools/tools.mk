@@ -72,22 +72,38 @@ synth-run:
 # Equivalence of a netlist with the RTL
 # ------------------------------------------------------------------------------
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in the
-# real folder behind build/equiv with every input copied into in/ below it.
+# real folder behind build/equiv/NAME with every input copied into in/ below it.
+# EQUIV_SCAN=1 proves a scan-inserted netlist in functional mode: scan_en is held at 0 and
+# the scan outputs leave both designs.
+EQUIV_NAME    ?= synth
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_SCAN    ?= 0
 EQUIV_WALL_S  ?= 3600
-EQUIV_INPUTS   = $(RTL_FILES) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages/ladder.txt tools/tools.mk $(CELL_LIBS) $(SRAM_LIB)
+EQUIV_RUN_DIR  = $(EQUIV_DIR)/$(EQUIV_NAME)
+EQUIV_INPUTS   = $(RTL_FILES) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages/ladder.txt tools/tools.mk tools/strip_ports.py \
+                 $(CELL_LIBS) $(SRAM_LIB)
+
+ifeq ($(EQUIV_SCAN),1)
+EQUIV_REMOVED := --remove-port scan_out
+else
+EQUIV_REMOVED :=
+endif
 
 equiv: $(CELL_LIBS)
-	@$(call stamped,$(EQUIV_DIR)/inputs.sha256,$(EQUIV_INPUTS),$(EQUIV_DIR)/pass,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-run)
+	@$(call stamped,$(EQUIV_RUN_DIR)/inputs.sha256,$(EQUIV_INPUTS),$(EQUIV_RUN_DIR)/pass,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-run)
 
 equiv-run:
-	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/pass
-	mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top launceston $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
-	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
-	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	rm -rf $(EQUIV_RUN_DIR)
+	mkdir -p $(EQUIV_RUN_DIR)/in
+	$(GATESYN) ref --top launceston $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) $(EQUIV_REMOVED) \
+	    --findings $(EQUIV_RUN_DIR)/in/findings.txt -o $(EQUIV_RUN_DIR)/in/reference.v $(RTL_FILES) \
+	    > $(EQUIV_RUN_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_RUN_DIR)/reference.log; exit 1; }
+ifeq ($(EQUIV_SCAN),1)
+	python3 tools/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_RUN_DIR)/in/netlist.v scan_out
+else
+	cp $(EQUIV_NETLIST) $(EQUIV_RUN_DIR)/in/netlist.v
+endif
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_RUN_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -99,13 +115,14 @@ equiv-run:
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['pix_clk']"; \
+	  if [ $(EQUIV_SCAN) = 1 ]; then echo "constants: {scan_en: 0}"; fi; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && { status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  echo "log_file: 'equiv.log'"; } > $(EQUIV_RUN_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_RUN_DIR)) && { status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
 	    grep "Verdict" run.log || tail -5 run.log; echo "equivalence: exit $$status"; test $$status -eq 0; }
-	touch $(EQUIV_DIR)/pass
+	touch $(EQUIV_RUN_DIR)/pass
 
 .PHONY: libraries synth synth-run equiv equiv-run
