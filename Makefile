@@ -6,6 +6,7 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 THREADS     ?= 4
+PNR_THREADS ?= $(THREADS)
 
 RTL_FILES      := $(sort $(wildcard rtl/*.v))
 FUNC_SDC       := constraints/launceston_func.sdc
@@ -66,7 +67,7 @@ check-floorplan:
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv-placed:
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NAME=placed EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
 # ------------------------------------------------------------------------------
 # Sign-off
