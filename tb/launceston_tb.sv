@@ -76,11 +76,6 @@ module launceston_tb;
   int          errors;
   bit          finished;
 
-  // Stimulus word fields
-  function automatic bit stimulus_end(input reg [47:0] word);
-    return word[47];
-  endfunction
-
   // Error report and early stop
   task automatic report_error(input int edge_number, input string message);
     errors = errors + 1;
