@@ -7,16 +7,13 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
 # Outline
-# Die and core share one box, with no margin between them. Where the box is
-# not a whole number of rows and sites, the core stops at the last full one.
 initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 $outline_width $outline_height] \
-    -core_area [list 0 0 $outline_width $outline_height]
+    -die_area  [list 0 0 [expr {$core_width + 2 * $die_margin_x}] [expr {$core_height + 2 * $die_margin_y}]] \
+    -core_area [list $die_margin_x $die_margin_y \
+        [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_flow_routing_layers
 set core [$block getCoreArea]
-set core_width  [ord::dbu_to_microns [$core xMax]]
-set core_height [ord::dbu_to_microns [$core yMax]]
 
 # SRAM array
 # Raw banks fill the west half and guide banks the east half. Bank k stands in
@@ -25,20 +22,33 @@ set core_height [ord::dbu_to_microns [$core yMax]]
 # vertical channels with their pins facing, and the north row is flipped so
 # that clock and address pins face the middle channel.
 set sram [[ord::get_db] findMaster $sram_master]
-set macro_width  [ord::dbu_to_microns [$sram getWidth]]
-set macro_height [ord::dbu_to_microns [$sram getHeight]]
-set half_width   [expr {4 * $macro_width + 2 * $channel_width}]
-set centre_width [expr {$core_width - 2 * $half_width}]
+set macro_width  [$sram getWidth]
+set channel      [ord::microns_to_dbu $channel_width]
+set half_width   [expr {4 * $macro_width + 2 * $channel}]
+set centre_width [expr {[$core dx] - 2 * $half_width}]
 set column_x [list \
-    0.0 \
-    [expr {$macro_width + $channel_width}] \
-    [expr {2 * $macro_width + $channel_width}] \
-    [expr {3 * $macro_width + 2 * $channel_width}]]
+    [$core xMin] \
+    [expr {[$core xMin] + $macro_width + $channel}] \
+    [expr {[$core xMin] + 2 * $macro_width + $channel}] \
+    [expr {[$core xMin] + 3 * $macro_width + 2 * $channel}]]
 foreach x [lrange $column_x 0 3] {
     lappend column_x [expr {$x + $half_width + $centre_width}]
 }
 set column_pins_east {1 0 1 0 1 0 1 0}
-set row_y [list 0.0 [expr {$core_height - $macro_height}]]
+
+# Each row stands on the M4 track grid, so that every pin meets a track, at
+# the place nearest its core edge: at most one track pitch inside it.
+set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+set m4_origin [lindex [$m4_grid getGridY] 0]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
+set pin_box [lindex [[lindex [[$sram findMTerm clk] getMPins] 0] getGeometry] 0]
+set pin_from_bottom [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set pin_from_top [expr {[$sram getHeight] - $pin_from_bottom}]
+set south_y [$core yMin]
+set south_y [expr {$south_y + ($m4_pitch - ($south_y + $pin_from_bottom - $m4_origin) % $m4_pitch) % $m4_pitch}]
+set north_y [expr {[$core yMax] - [$sram getHeight]}]
+set north_y [expr {$north_y - (($north_y + $pin_from_top - $m4_origin) % $m4_pitch)}]
+set row_y [list $south_y $north_y]
 
 set placed_macros 0
 foreach inst [$block getInsts] {
@@ -57,7 +67,8 @@ foreach inst [$block getInsts] {
     set row [expr {$bank / 4}]
     set orient [lindex {{R0 MY} {MX R180}} $row [lindex $column_pins_east $column]]
     place_macro -macro_name $name -exact -orientation $orient \
-        -location [list [lindex $column_x $column] [lindex $row_y $row]]
+        -location [list [ord::dbu_to_microns [lindex $column_x $column]] \
+            [ord::dbu_to_microns [lindex $row_y $row]]]
     $inst setPlacementStatus FIRM
     incr placed_macros
 }

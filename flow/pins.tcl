@@ -3,6 +3,7 @@
 # Port placement by edge and the phase-detect pin order
 # ==============================================================================
 
+source [file join [file dirname [info script]] regions.tcl]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
@@ -95,6 +96,12 @@ proc bus_width {name} {
     return [llength [get_ports "$name\[*\]"]]
 }
 
+# Pin spans
+# North and south pins stay within the centre column, clear of its corners.
+lassign [lindex [dict get [floorplan_regions] centre_column] 0] centre_x0 - centre_x1 -
+set pin_low  [expr {[ord::dbu_to_microns $centre_x0] + $pin_corner_space}]
+set pin_high [expr {[ord::dbu_to_microns $centre_x1] - $pin_corner_space}]
+
 # North edge
 # Pixel input, clock, reset and scan sit above the input stage, with the clock
 # in the middle of the edge. Chains 0 to 7 enter west of it and 8 to 15 east.
@@ -109,9 +116,7 @@ set north_ports [concat \
     [lrange $data_bits $half_data end] \
     [lrange [bus_bits scan_in [bus_width scan_in]] $half_chains end] \
     [lrange [bus_bits scan_out [bus_width scan_out]] $half_chains end]]
-set middle [expr {$die_width / 2}]
-spread_pins $north_ports $edge_pin_layer_north_south north \
-    [expr {$middle - $north_pin_span / 2}] [expr {$middle + $north_pin_span / 2}]
+spread_pins $north_ports $edge_pin_layer_north_south north $pin_low $pin_high
 
 # South edge
 set data_bits [bus_bits out_data [bus_width out_data]]
@@ -120,8 +125,7 @@ set south_ports [concat \
     [lrange $data_bits 0 [expr {$half_data - 1}]] \
     out_valid out_sof out_sol \
     [lrange $data_bits $half_data end]]
-spread_pins $south_ports $edge_pin_layer_north_south south \
-    [expr {$middle - $south_pin_span / 2}] [expr {$middle + $south_pin_span / 2}]
+spread_pins $south_ports $edge_pin_layer_north_south south $pin_low $pin_high
 
 # West and east edges
 # The phase-detect bus spreads over the whole height, bit 0 southmost, and

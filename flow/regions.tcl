@@ -103,6 +103,17 @@ proc report_starting_utilization {} {
     set free [expr {$core_area - $macros}]
     puts [format "starting utilization: cells %.1f um2, core %.1f um2, macros %.1f um2, free %.1f um2, %.1f%%" \
         $cells $core_area $macros $free [expr {100.0 * $cells / $free}]]
+
+    # Core for the goal
+    # Twice as wide as tall, in whole rows, with these cells at the goal.
+    global utilization_goal
+    set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set height [expr {sqrt(($macros + $cells / $utilization_goal) / 2.0)}]
+    set rows [expr {round($height / $row_height)}]
+    set height [expr {$rows * $row_height}]
+    puts [format "core for %.0f%%: %.3f x %.3f um, %d rows, %.1f%% with these cells" \
+        [expr {100.0 * $utilization_goal}] [expr {2 * $height}] $height $rows \
+        [expr {100.0 * $cells / (2 * $height * $height - $macros)}]]
 }
 
 # Region utilization

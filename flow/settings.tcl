@@ -13,11 +13,15 @@ set tap_master       TAPCELL_ASAP7_75t_R
 set sram_master      fakeram7_256x256
 
 # Outline
-# The outline is derived in the physical section of the specification from the
-# first synthesized area at 56% starting utilization. Height is a whole number
-# of rows, so that the rows fill the core exactly.
-set outline_height   190.50
-set outline_width    [expr {2.0 * $outline_height}]
+# The core is derived in the physical section of the specification from the
+# first synthesized area at 56% starting utilization, in whole rows. The die
+# adds one row above and below it, and twice that at each side, so that the
+# outermost rails and cell pins stay inside the die and the outline stays
+# exactly twice as wide as tall.
+set core_height      171.72
+set core_width       [expr {2.0 * $core_height}]
+set die_margin_y     0.27
+set die_margin_x     [expr {2.0 * $die_margin_y}]
 set utilization_goal 0.56
 set region_limit     0.70
 
@@ -35,17 +39,16 @@ set tap_limit        30.0
 # Pins
 set edge_pin_layer_north_south M5
 set edge_pin_layer_west_east   M6
-set north_pin_span   60.0
-set south_pin_span   40.0
+set pin_corner_space 2.0
 
 # Power grid
 set rail_width       0.018
 set m5_width         0.120
-set m5_pitch         10.80
+set m5_pitch         1.62
 set m6_width         0.288
-set m6_pitch         10.80
+set m6_pitch         4.32
 set m7_width         0.544
-set m7_pitch         21.60
+set m7_pitch         5.40
 
 # Scan
 set scan_chain_count 16

@@ -351,17 +351,20 @@ check pin_order {
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
+# A row may stand up to one M4 track pitch inside its core edge, so that
+# the pins meet the tracks.
 check macro_orientation {
     set problems {}
+    set flush_limit [[[[$block getDataBase] getTech] findLayer M4] getPitch]
     set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
     foreach inst $macros {
         set name [string map {\\ {}} [$inst getName]]
         set box [$inst getBBox]
         set orient [$inst getOrient]
-        if {[$box yMax] == [$core yMax]} {
+        if {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < $flush_limit} {
             set row north
             set allowed {MX R180}
-        } elseif {[$box yMin] == [$core yMin]} {
+        } elseif {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $flush_limit} {
             set row south
             set allowed {R0 MY}
         } else {

@@ -58,21 +58,22 @@ def read_png(path):
     return width, height, channels, rows
 
 
-def write_png(path, width, height, rows):
+def write_png(path, width, height, rows, comment):
     raw = b"".join(b"\x00" + bytes(row) for row in rows)
     def chunk(kind, body):
         return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body))
     with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n")
         handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"tEXt", b"Comment\x00" + comment.encode("latin-1")))
         handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         handle.write(chunk(b"IEND", b""))
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: shrink_png.py INPUT OUTPUT FACTOR")
-    source, target, factor = sys.argv[1], sys.argv[2], int(sys.argv[3])
+    if len(sys.argv) != 5:
+        raise SystemExit("usage: shrink_png.py INPUT OUTPUT FACTOR COMMENT")
+    source, target, factor, comment = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
     width, height, channels, rows = read_png(source)
     small_width, small_height = width // factor, height // factor
     # Colours are rounded to steps of 16, which keeps the picture and shrinks the file.
@@ -89,7 +90,7 @@ def main():
                 value = total // (factor * factor)
                 line[x * 3 + c] = min(255, (value + 8) // 16 * 16)
         small.append(line)
-    write_png(target, small_width, small_height, small)
+    write_png(target, small_width, small_height, small, comment)
 
 
 if __name__ == "__main__":
