@@ -46,9 +46,17 @@ set rail_width       0.018
 set m5_width         0.120
 set m5_pitch         1.62
 set m6_width         0.288
-set m6_pitch         4.32
+set m6_pitch         6.48
 set m7_width         0.544
 set m7_pitch         5.40
+
+# Drop estimate
+# The top's M8 pitch is the one stated for integration. Sign-off measures
+# the drop at the workload; this estimate only sizes the grid.
+set supply_voltage   0.70
+set sram_power       0.002
+set top_m8_pitch     10.80
+set estimate_activity 0.2
 
 # Scan
 set scan_chain_count 16
