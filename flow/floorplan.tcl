@@ -89,6 +89,42 @@ foreach inst [$block getInsts] {
 cut_rows -endcap_master $tap_master \
     -halo_width_x $halo_pin_side -halo_width_y $halo_row_side
 
+# Phase-detect stages
+# The bus stages would settle anywhere along their straight path, since every
+# spot on it gives the same wire length. Each stage is held in a strip down
+# the middle of its area, stage 1 in the west-most channel, stage 2 in the
+# centre column and stage 3 in the east-most channel, where the clock tree
+# and the port budgets expect them. The placer closes such a strip to other
+# cells, so it is kept narrow.
+source [file join [file dirname [info script]] regions.tcl]
+set channels [floorplan_channel_columns]
+set stage_areas [list \
+    [lindex $channels 0] \
+    [lindex [dict get [floorplan_regions] centre_column] 0] \
+    [lindex $channels end]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set strip_width [ord::microns_to_dbu $pd_strip_width]
+foreach stage $pd_stage_registers area $stage_areas {
+    lassign $area x0 y0 x1 y1
+    set left [expr {($x0 + $x1 - $strip_width) / 2}]
+    set left [expr {$left - $left % $site_width}]
+    set region [odb::dbRegion_create $block $stage]
+    odb::dbBox_create $region $left $y0 [expr {$left + $strip_width}] $y1
+    set group [odb::dbGroup_create $region $stage]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match "$stage\\\[*" [string map {\\ {}} [$inst getName]]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "no registers of $stage"
+    }
+    puts [format "%s: %d registers held in x %.3f to %.3f um" $stage $members \
+        [ord::dbu_to_microns $left] [ord::dbu_to_microns [expr {$left + $strip_width}]]]
+}
+
 # Taps
 tapcell -tapcell_master $tap_master -endcap_master $tap_master \
     -distance $tap_distance \

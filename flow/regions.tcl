@@ -51,6 +51,22 @@ proc floorplan_regions {} {
     return $regions
 }
 
+# Channel columns
+# The narrow gaps between macro columns, west to east, over the core height.
+proc floorplan_channel_columns {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set columns {}
+    dict for {name boxes} [floorplan_regions] {
+        if {$name eq "vertical_channels"} {
+            foreach box $boxes {
+                lappend columns [list [lindex $box 0] [$core yMin] [lindex $box 2] [$core yMax]]
+            }
+        }
+    }
+    return [lsort -unique -integer -index 0 $columns]
+}
+
 # Standard-cell area in boxes
 # A cell counts with the part of its outline that lies in the boxes.
 proc cell_area_in {boxes} {

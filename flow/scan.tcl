@@ -10,7 +10,8 @@ set db [ord::get_db]
 
 # Scan flops
 # Every flop becomes its scan twin of the same drive and threshold. The twin
-# has the same clock, data and inverted output, plus scan enable and scan in.
+# has the same clock, data and inverted output, plus scan enable and scan in,
+# and stays in the placement group of the flop it replaces.
 # A register of any other kind would stay out of the chains, so it stops the
 # run.
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -30,8 +31,12 @@ foreach inst $flops {
     foreach pin {CLK D QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set twin [odb::dbInst_create $block [$db findMaster $twin_name] $name]
+    if {$group ne "NULL"} {
+        $group addInst $twin
+    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$twin findITerm $pin] connect $net

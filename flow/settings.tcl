@@ -30,6 +30,10 @@ set channel_width    10.0
 set raw_bank_pattern   {raw_bank\[(\d+)\]}
 set guide_bank_pattern {guide_bank\[(\d+)\]}
 
+# Phase-detect stages, west to east
+set pd_stage_registers {phase_detect.west_stage phase_detect.centre_stage phase_detect.pd_out}
+set pd_strip_width   2.16
+
 # Keep-outs
 set halo_pin_side    1.08
 set halo_row_side    0.54

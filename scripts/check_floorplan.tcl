@@ -405,6 +405,39 @@ check macro_orientation {
 }
 
 # ------------------------------------------------------------------------------
+# Phase-detect stages
+# ------------------------------------------------------------------------------
+# Stage 1 in the west-most channel, stage 2 in the centre column, stage 3 in
+# the east-most channel.
+check bus_stages {
+    set regions [regions_of $block]
+    set channels [lsort -integer -index 0 [dict get $regions vertical_channels]]
+    set areas [list [lindex $channels 0] [lindex [dict get $regions centre_column] 0] [lindex $channels end]]
+    set problems {}
+    set counts {}
+    foreach stage $pd_stage_registers area $areas label {{west-most channel} {centre column} {east-most channel}} {
+        lassign $area x0 - x1 -
+        set count 0
+        set outside 0
+        foreach inst [$block getInsts] {
+            if {[string match "$stage\\\[*" [string map {\\ {}} [$inst getName]]]} {
+                incr count
+                set box [$inst getBBox]
+                if {[$box xMin] < $x0 || [$box xMax] > $x1} {
+                    incr outside
+                }
+            }
+        }
+        if {$count != 320 || $outside > 0} {
+            lappend problems "$stage: $count registers, $outside outside the $label"
+        }
+        lappend counts "$stage in the $label"
+    }
+    verdict bus_stages [expr {[llength $problems] == 0}] \
+        [expr {[llength $problems] == 0 ? [join $counts {, }] : [join $problems {, }]}]
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 # A chain is followed from its scan_in port through buffers and inverters to
