@@ -171,6 +171,7 @@ module launceston (
   wire         window_last;
   wire [239:0] window_raw;
   wire [191:0] window_guide;
+  wire         evict_valid;
   wire [239:0] evict_raw;
   wire [239:0] evict_guide;
 
@@ -270,7 +271,6 @@ module launceston (
   wire [80*LANES-1:0] lane_sample_raw;
   wire [96*LANES-1:0] lane_sample_guide;
   wire [8*LANES-1:0]  lane_sample_used;
-  wire                evict_valid;
 
   window_register_file window_file (
     .clk               (pix_clk),
