@@ -47,9 +47,6 @@ foreach inst $flops {
 global_connect
 puts "scan flops: [llength $flops]"
 
-# Starting utilization
-report_starting_utilization
-
 # First placement
 # A placement by wire length alone gives the flops the places that the chains
 # are stitched by. The placement stage places the stitched netlist anew.
@@ -144,7 +141,61 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     puts [format "chain %2d: %d flops" $chain [llength $strip]]
 }
 
-# Region use at the start
+# Scan enable tree
+# The scan enable pins are gathered in square tiles, and each tile gets one
+# buffer at the centre of its pins. The buffers are gathered again in tiles
+# four and sixteen times as wide, which leaves the port with a few loads.
+# The buffers are kept as placed by hand.
+proc buffer_by_tiles {net pins tile prefix} {
+    global block db scan_enable_buffer
+    set tiles [dict create]
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] - x y
+        dict lappend tiles "[expr {$x / $tile}],[expr {$y / $tile}]" $iterm
+    }
+    set inputs {}
+    set index 0
+    dict for {key members} $tiles {
+        set sum_x 0
+        set sum_y 0
+        set tile_net [odb::dbNet_create $block "${prefix}_$index"]
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] - x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $tile_net
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] "${prefix}_buffer_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $tile_net
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        lappend inputs [$buffer findITerm A]
+        incr index
+    }
+    return $inputs
+}
+
+set enable_pins {}
+foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend enable_pins $iterm
+    }
+}
+set tile [ord::microns_to_dbu $scan_enable_tile]
+set leaves [buffer_by_tiles $scan_enable $enable_pins $tile scan_enable_leaf]
+set branches [buffer_by_tiles $scan_enable $leaves [expr {4 * $tile}] scan_enable_branch]
+set trunks [buffer_by_tiles $scan_enable $branches [expr {16 * $tile}] scan_enable_trunk]
+foreach iterm [concat $leaves $branches $trunks] {
+    [$iterm getInst] setDoNotTouch 1
+}
+global_connect
+puts "scan enable: [llength $leaves] leaf, [llength $branches] branch and [llength $trunks] trunk buffers"
+
+# Starting utilization
+# Scan flops, chains and the scan enable tree are all in by now.
+report_starting_utilization
 report_region_utilization
 
 write_db $::env(FLOW_RESULTS)/2_scan.odb

@@ -64,6 +64,8 @@ set estimate_activity 0.2
 
 # Scan
 set scan_chain_count 16
+set scan_enable_tile 6.0
+set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # Placement
 set placement_density 0.62

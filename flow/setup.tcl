@@ -49,8 +49,6 @@ foreach sdc $::env(FLOW_SDC) {
     read_sdc $sdc
 }
 
-hook after_constraints
-
 # Cells kept out of repair
 # Fractional drives are barred as the kit's flow does. Repair may resize the
 # scan flops, but adds no other register or clock gate.
@@ -59,6 +57,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL*}
 # Parasitic estimates
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+hook after_estimates
 
 # Routing layers
 # Stages after the floorplan find the tracks in the database. The floorplan
