@@ -18,7 +18,7 @@ set sram_master      fakeram7_256x256
 # adds one row above and below it, and twice that at each side, so that the
 # outermost rails and cell pins stay inside the die and the outline stays
 # exactly twice as wide as tall.
-set core_height      171.72
+set core_height      171.99
 set core_width       [expr {2.0 * $core_height}]
 set die_margin_y     0.27
 set die_margin_x     [expr {2.0 * $die_margin_y}]
