@@ -1,0 +1,376 @@
+.. =============================================================================
+.. physical.rst  Floorplan, power grid, scan and placement of launceston
+.. =============================================================================
+
+=====================================
+Launceston-RMS Physical Design
+=====================================
+
+1. Floorplan
+============
+
+The block is one flat ASAP7 level with sixteen ``fakeram7_256x256`` macros of
+33.25 by 84.0 um, each with all of its signal pins on one long edge on M4. The
+eight raw banks form the west half of the macro array and the eight guide
+banks the east half. Each half has four macro columns of two macros, which
+pair up around a 10 um vertical channel with their pin edges facing. The
+macro rows are flush with the north and south core edges, and the north row
+is mirrored so that the clock, address and enable pins of every macro face
+the middle channel. Between the two halves lies the centre column, which
+holds the compute from the input stage at the north to the output stage at
+the south.
+
+Bank k stands in macro row k/4, the south row first, and at distance k mod 4
+from the centre column. Raw bank k and guide bank k therefore mirror each
+other about the centre, which gives the two words of one read or write the
+same distance to the compute. The placement of each macro is listed below.
+
+==========  ==============  ===========  ===========  ===========
+Bank        Column x (um)   South row    North row    Pins face
+==========  ==============  ===========  ===========  ===========
+Raw 3, 7    0.54            FN           S            east
+Raw 2, 6    43.79           N            FS           west
+Raw 1, 5    77.04           FN           S            east
+Raw 0, 4    120.29          N            FS           west
+Guide 0, 4  191.52          FN           S            east
+Guide 1, 5  234.77          N            FS           west
+Guide 2, 6  268.02          FN           S            east
+Guide 3, 7  311.27          N            FS           west
+==========  ==============  ===========  ===========  ===========
+
+The south row stands at y = 0.288 um and the north row at y = 88.248 um.
+Both rows sit on the M4 track grid, so that every pin meets a track, and each
+lies within one track pitch (48 nm) of its core edge.
+
+1.1 Outline
+-----------
+
+The outline is a rectangle exactly twice as wide as tall. Starting
+utilization is the standard-cell area, taps included, over the core area less
+the macros, after scan insertion and before timing repair. The plan's first
+outline of 381.0 by 190.5 um followed from the estimate of 15,600 um2 of
+cells. The first full synthesis, 43,395 cells, gives 8,064 um2 after scan
+insertion with taps, which in that outline starts at 29%. The core is
+therefore derived again from the synthesized area, with the scan enable tree
+of section 5 included, as listed below.
+
+====================================  ===============================
+Item                                  Value
+====================================  ===============================
+Cells at the start, taps in           8,097.1 um2
+Macros                                44,688.0 um2
+Core for 56%                          44,688 + 8,097 / 0.56 = 59,147 um2
+Core height, sqrt(59,147 / 2)         171.97 um, rounded to 637 rows
+Core                                  343.98 by 171.99 um
+Starting utilization                  55.9%
+Die margin                            0.27 um above and below, 0.54 um at each side
+Die (outline)                         345.06 by 172.53 um
+====================================  ===============================
+
+The die margin is the least that keeps the rails of the outermost rows and
+the supply pins of their cells inside the die, and twice as much at the sides
+as at top and bottom, so that the die keeps the 2:1 ratio of the core. The
+pins sit on the die edge.
+
+Because the macros take 168 um of the 171.99 um core height, the middle
+channel is only 3.96 um tall at this outline, and the centre column is
+37.98 um wide. The guide pass, which the middle channel would hold at the
+estimated size, stands in the centre column and in the vertical channels
+beside it. The
+E-W traffic between the channels and the centre therefore crosses the
+macros on M6 (section 2).
+
+1.2 Keep-outs and taps
+----------------------
+
+Every macro has a halo of 1.08 um on its long edges and 0.54 um on its short
+edges, and the rows are cut back by the same amount, which leaves the M4
+pin escape free. Taps stand every 25 um in a checkerboard, with a tap at each
+end of every row piece. After the stock rule has run, every row piece is
+walked, and taps are added wherever a stretch lies farther than the kit's
+30 um from the nearest tap of its row. On this floorplan the end taps already
+cover the 7.8 um rows of the vertical channels, so none are added.
+
+1.3 Phase-detect stages
+-----------------------
+
+Every spot on the straight path of a phase-detect bit gives the same wire
+length, so a placement for timing alone leaves the three stages wherever
+room is found. Each stage is therefore held in a strip 2.16 um wide down the
+middle of its area, as listed below.
+
+=======  ==================  ============================  ====================
+Stage    Registers           Area                          Strip x (um)
+=======  ==================  ============================  ====================
+1        ``west_stage``      West-most channel             37.692 to 39.852
+2        ``centre_stage``    Centre column                 171.450 to 173.610
+3        ``pd_out``          East-most channel             305.154 to 307.314
+=======  ==================  ============================  ====================
+
+A strip is closed to other cells during placement, which is why it is kept
+narrow. Stages 1 and 3 stand about 38 um from their pins.
+
+2. Regions
+==========
+
+Each region has its own budget of at most 70% at the start, since the
+block-wide figure hides a crowded centre. The regions follow from the placed
+macros. The centre column is the widest gap between macro columns, the
+vertical channels are the four narrow gaps over the height of the macro rows,
+and the middle channel is the gap between the macro rows outside the centre
+column. Their areas and their use at the start and after placement repair
+are listed below.
+
+=================  =========  ======================================  =======  ======
+Region             Area um2   Contents at the start                   Start    Placed
+=================  =========  ======================================  =======  ======
+Centre column      6,532      Chroma lanes, most of the window        65.4%    72.6%
+                              register file, guide lanes, input and
+                              output stages, bus stage 2
+Middle channel     1,212      Window register file, line-buffer       41.3%    43.4%
+                              write staging, guide window
+Vertical channels  6,721      Read capture and selection, bus         48.9%    51.8%
+                              stages 1 and 3, and beside the centre
+                              the overflow of the guide pass and the
+                              window register file
+=================  =========  ======================================  =======  ======
+
+The cut across a macro column of the west half carries up to 1,880 nets,
+almost all on M6, the only E-W layer over the macros. About 320 of them are
+the phase-detect bus and most of the rest are line-buffer read and write
+data. Against these stand about 2,690 M6 tracks over the full height, less
+13% for the M6 straps, so the worst cut fills about 80% of M6. The trial
+global route after placement ends without overflow, with M6 at 52% and M3 at
+61% of their capacity over the die. The tightest spot is the east pin edge of
+raw banks 1 and 5, at x = 107 to 109 um, where pin escape and the cut
+meet.
+
+3. Pins
+=======
+
+The pins are placed by script on free tracks of their layer, clear of the
+supply straps by the wide-metal spacing. The pin plan is given below.
+
+=============  ==========================================  =====  =======================
+Edge           Ports                                       Layer  Span
+=============  ==========================================  =====  =======================
+North          ``scan_out[7:0]``, ``scan_in[7:0]``,        M5     Centre column less
+               ``in_data[19:0]``, ``in_valid``,                   2 um at each side,
+               ``in_sof``, ``in_sol``, ``pix_clk``,               above the input stage
+               ``rst_n``, ``scan_en``,
+               ``in_data[39:20]``, ``scan_in[15:8]``,
+               ``scan_out[15:8]``, west to east
+South          ``out_data[19:0]``, ``out_valid``,          M5     Centre column less
+               ``out_sof``, ``out_sol``,                          2 um at each side
+               ``out_data[39:20]``, west to east
+West           ``pd_in[319:0]``                            M6     Full height
+East           ``pd_out[319:0]``                           M6     Full height
+=============  ==========================================  =====  =======================
+
+On the west and east edges bit 0 is southmost and the bits ascend to the
+north, about 0.54 um apart, with the steps around the M6 straps slightly
+uneven. The flow writes the pin order from the placed
+pins to ``pd_pin_order.csv`` beside the placed layout, one line for each bit
+with its port, edge, layer and position, which is the hand-off to the top.
+
+4. Power grid
+=============
+
+The grid runs from the cell rails to the block's supply pins on M7. M8 and
+M9 are left to the top, whose M8 straps land on the M7 pins. The layers are
+listed below.
+
+=====  ===========  ==========  ==========  ==========================================
+Layer  Direction    Width (um)  Pitch (um)  Role
+=====  ===========  ==========  ==========  ==========================================
+M1     E-W          0.018       row         Cell rails
+M2     E-W          0.018       row         Rails doubled over M1
+M5     N-S          0.120       1.62        Over core and macros, onto the macros' M4
+                                            supply pins
+M6     E-W          0.288       6.48        Mesh
+M7     N-S          0.544       5.40        Block supply pins
+=====  ===========  ==========  ==========  ==========================================
+
+A pitch holds one strap of each net, VDD and VSS half a pitch apart. The vias
+between M6 and M7 have a cut pitch of 78 nm, since the stock arrays place
+their cuts 34 nm apart and the rules ask for 45 nm.
+
+4.1 Derivation
+--------------
+
+The block's own share of static drop is 2% of the supply on each rail,
+measured from its M7 pins, which is 14 mV at the typical 0.70 V. The top's
+drop adds to it and belongs to the top-level budget. The grid is sized for
+the load listed below.
+
+==============================  =================================================
+Load                            Value
+==============================  =================================================
+SRAM macros                     16 at 2 mW, 32 mW
+Logic at the typical corner     99 mW, placed netlist, every input toggling in a
+                                fifth of the cycles, before the clock tree
+Mean density in the regions     99 mW over 14,473 um2, 6.8 uW/um2
+Centre column                   8.0 uW/um2 at 65.4% against 55.9%, 11.4 uA/um2
+Feed                            Top M8 straps of each net every 10.8 um, at
+                                their crossings with the M7 pins
+==============================  =================================================
+
+At the centre column's mean density the drop of each level follows from the
+current that a strap collects over its pitch and carries over the span
+between the straps above it, fed from both ends. The hand figures for the
+chosen grid are listed below.
+
+==============================  ==========================================  ========
+Level                           Current and span                            Drop
+==============================  ==========================================  ========
+Rails, M1 with M2, 27.8 ohm/um  3.1 uA/um over 1.62 um                      0.03 mV
+Vias M2 to M5                   5.0 uA a crossing, about 20 ohm             0.10 mV
+M5, 3.86 ohm/um                 18.5 uA/um over 6.48 um                     0.37 mV
+Vias M5 to M6                   120 uA a crossing, 5.9 ohm                  0.71 mV
+M6, 1.32 ohm/um                 74 uA/um over 5.40 um                       0.36 mV
+Vias M6 to M7                   399 uA a crossing, 0.29 ohm                 0.12 mV
+M7, 0.74 ohm/um                 62 uA/um over 10.8 um                       0.66 mV
+Sum                                                                         2.4 mV
+==============================  ==========================================  ========
+
+The hand figures assume the mean density. The grid analysis of the placed
+design, fed at the M7 and M8 crossings with each cell's own power, reads five
+times as much, because the chroma lanes pack their arithmetic at several
+times the mean density. The pitches were therefore set by that analysis
+(``make ir-estimate``), narrowing the levels with the largest effect until
+the drop came under the share, as listed below. The first three rows were
+read on earlier placements of the same floorplan.
+
+======================================  ==========  ==========
+M5, M6 and M7 pitch (um)                VDD drop    VSS drop
+======================================  ==========  ==========
+10.80, 10.80, 21.60                     13.4%       16.4%
+2.16, 4.32, 10.80                       2.31%       2.33%
+1.62, 4.32, 5.40                        1.69%       1.48%
+1.62, 6.48, 5.40 (chosen)               1.78%       1.86%
+======================================  ==========  ==========
+
+The M5 pitch moves the drop most, since it sets how far the rail current
+travels and how many via stacks carry it. The M6 pitch was widened from 4.32
+to 6.48 um after the first trial route, to give the bus and the line-buffer
+paths about 190 more tracks across the macros. These figures are estimates.
+Sign-off measures the drop at the workload's activity. The top's M8 straps of
+each net are taken to be at most 10.8 um apart, and a sparser top grid needs
+the grid derived again.
+
+5. Scan
+=======
+
+Every flop becomes its scan twin after the floorplan, an SDFH cell of the same
+drive and threshold, with scan enable on ``scan_en``. The kit's scan flops
+have only an inverted output, so every chain inverts between neighbours. The
+chains are stitched after a first placement by wire length alone. The flops
+are cut into 16 vertical strips of equal count, west to east, one chain
+each. A chain runs south down the west half of its strip and back north up
+the east half, so both of its ends come near its ports on the north edge.
+The figures are listed below.
+
+==============================  ==================================================
+Item                            Value
+==============================  ==================================================
+Scan flops                      12,696
+Chains                          16, of 793 or 794 flops
+Ports                           ``scan_in[i]`` and ``scan_out[i]``, chains 0 to 7
+                                west of ``pix_clk``, 8 to 15 east of it
+``scan_en``                     Own buffer tree by location: 8 trunk, 76 branch
+                                and 534 leaf buffers over 6, 24 and 96 um tiles
+Clock gates                     85, test enable on ``scan_en``
+==============================  ==================================================
+
+The tie cells and buffers that drove the scan outputs low in the synthesized
+netlist are removed when each chain's last flop takes its output port.
+
+6. Clock plan
+=============
+
+The root is the ``pix_clk`` pin at the middle of the north edge. The trunk runs
+down the centre column to the middle channel and then west and east along it
+to the four vertical channels and the edge stages of the phase-detect bus.
+Clock wires run on M5 to M7, with a non-default rule on the trunk. The clock
+pins of the SRAM macros hang on the register tree ahead of the capture flops
+in their channels, so that the clock covers the macros' input hold rather
+than buffers. Phase-detect stages 1 and 3, the ``rst_n`` register and the pixel
+port registers are balanced within 30 ps of their mean arrival, with stage 2
+inside the 60 ps spread of the specification. At this outline the middle
+channel offers about nine rows for the trunk's buffers beside the macros'
+clock pins. The tree is built in the clock stage, which follows placement.
+
+7. Placement
+============
+
+Placement runs at the slow corner (SS, 0.63 V, 100 C) with the functional
+constraints, 5% OCV on cells and nets, 10% on the SRAM, 20 ps setup
+uncertainty, ideal clocks and the clock gates in place, and wire estimates
+that follow the kit's extraction rules. It places for timing, puts a buffer
+on every switching port, repairs slew, load and fanout, legalizes, and
+repairs setup. Hold is repaired once the clock tree stands. The results are
+listed below.
+
+================================  =============================================
+Result                            Value
+================================  =============================================
+Worst setup slack                 +12.2 ps, timed afresh from the saved database
+Total negative slack              0 ps
+Cells after synthesis             43,395, with 12,696 flops and 16 macros
+Cells after scan insertion        50,680: less the 16 buffers that drove the
+                                  scan outputs low, plus 618 scan enable
+                                  buffers and 6,683 taps
+Logic cells after repair          53,524 (60,223 with taps and macros)
+Buffers added by placement        730 at the ports, 1,168 for slew and load,
+                                  697 for setup (1,453 taken out)
+SLVT share                        7.3% of logic cells
+Trial global route                No overflow, M6 52%, M3 61%
+Run time on six threads           Floorplan 2.1 s, scan 4.4 s, placement 28.7 s
+================================  =============================================
+
+A run at the fixed thread count repeats exactly. The worst path of each class
+is listed below. The arithmetic of the chroma and guide lanes sets the clock,
+with 430 to 520 ps of logic and 20 to 80 ps of wire. The read-B selection of
+the line buffer is the one wire-bound path near the limit, with 258 ps of
+buffers and 176 ps of wire over 303 um from the channels to the centre.
+
+======================================  ========  ======================================
+Class                                   Slack     Worst path
+======================================  ========  ======================================
+Chroma lane                             +12.2 ps  Reciprocal to low product
+Line-buffer read B to window            +12.8 ps  Bank selection to window input
+Guide window to guide lane              +15.6 ps  Green flag to vertical estimate
+Window register file to chroma lane     +17.1 ps  Lane sample to first difference
+Window read to lane register            +97.2 ps  Middle slot to lane sample
+Phase-detect input to stage 1           +69.3 ps  ``pd_in`` to ``west_stage``
+Phase-detect stage 1 to 2               +79.1 ps  ``west_stage`` to ``centre_stage``
+Phase-detect stage 2 to 3               +85.4 ps  ``centre_stage`` to ``pd_out``
+Phase-detect stage 3 to output          +48.2 ps  ``pd_out`` register to port
+Pixel input to port register            +244 ps   ``in_data`` to ``beat_data``
+Port register to pixel output           +110 ps   ``out_sol`` register to port
+SRAM read to capture                    +231 ps   Macro output to capture flop
+Write data to SRAM                      +158 ps   Write register to macro input
+Clock gate enables                      +331 ps   Read done to capture gate
+======================================  ========  ======================================
+
+8. Flow
+=======
+
+The flow is a Tcl library in OpenROAD's commands, driven by make. Each stage
+saves its database and runs again only when the content of its inputs has
+changed. The targets are listed below.
+
+=========================  ========================================================
+Target                     Result
+=========================  ========================================================
+``floorplan``              Outline, macros, keep-outs, bus strips, taps, grid, pins
+                           and the pin order
+``place``                  Scan flops, first placement and chains, then placement,
+                           repair, the placed layout and netlist, and the reports
+``check-floorplan``        The placed layout and the flow's settings against the
+                           targets above, PASS or FAIL for each item
+``check-floorplan-bad``    The same check on a broken layout and settings, which
+                           must fail
+``ir-estimate``            The grid analysis of section 4.1
+``layout-image``           The picture of the placed block for the documents
+=========================  ========================================================
