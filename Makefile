@@ -74,7 +74,7 @@ equiv-placed:
 # ------------------------------------------------------------------------------
 # One sign-off runs at a time, each --only run in a folder of its own.
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-function
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff-early
