@@ -8,6 +8,9 @@ SHELL       := /bin/bash
 THREADS     ?= 4
 PNR_THREADS ?= $(THREADS)
 
+# Kit and flow scripts, where the environment does not name them
+export FLOW_HOME ?= /opt/orfs/flow
+
 RTL_FILES      := $(sort $(wildcard rtl/*.v))
 FUNC_SDC       := constraints/launceston_func.sdc
 SHIFT_SDC      := constraints/launceston_shift.sdc
