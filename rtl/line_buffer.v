@@ -58,25 +58,20 @@ module line_buffer (
   localparam WRITE_W_STAGE  = 15;
   localparam LAST_STAGE     = 14;
 
-  // The phase counter shows group b in the stage 1 registers and advances
-  // on every edge, so a register of stage s takes group g while the counter
-  // reads phase g + s - 2.
-  function phase_is;
-    input [3:0]   state;
-    input integer phase;
-    begin
-      case (phase % 8)
-        0:       phase_is = ~state[3] & ~state[0];
-        1:       phase_is =  state[0] & ~state[1];
-        2:       phase_is =  state[1] & ~state[2];
-        3:       phase_is =  state[2] & ~state[3];
-        4:       phase_is =  state[3] &  state[0];
-        5:       phase_is = ~state[0] &  state[1];
-        6:       phase_is = ~state[1] &  state[2];
-        default: phase_is = ~state[2] &  state[3];
-      endcase
-    end
-  endfunction
+  // Bank phase decode, two adjacent stages of the twisted ring for each
+  // phase. The phase counter shows group b in the stage 1 registers and
+  // advances on every edge, so a register of stage s takes group g while
+  // the counter reads phase g + s - 2.
+  wire [7:0] phase_now;
+
+  assign phase_now[0] = ~bank_phase[3] & ~bank_phase[0];
+  assign phase_now[1] =  bank_phase[0] & ~bank_phase[1];
+  assign phase_now[2] =  bank_phase[1] & ~bank_phase[2];
+  assign phase_now[3] =  bank_phase[2] & ~bank_phase[3];
+  assign phase_now[4] =  bank_phase[3] &  bank_phase[0];
+  assign phase_now[5] = ~bank_phase[0] &  bank_phase[1];
+  assign phase_now[6] = ~bank_phase[1] &  bank_phase[2];
+  assign phase_now[7] = ~bank_phase[2] &  bank_phase[3];
 
   // ==========================================================================
   // Group stream
@@ -128,8 +123,8 @@ module line_buffer (
       address_b <= 8'd0;
       address_w <= 8'd0;
     end else begin
-      address_b <= address_b + {7'd0, read_b & phase_is(bank_phase, READ_B_STAGE + 5)};
-      address_w <= address_w + {7'd0, write_w & phase_is(bank_phase, WRITE_W_STAGE + 5)};
+      address_b <= address_b + {7'd0, read_b & phase_now[(READ_B_STAGE + 5) % 8]};
+      address_w <= address_w + {7'd0, write_w & phase_now[(WRITE_W_STAGE + 5) % 8]};
     end
   end
 
@@ -191,9 +186,9 @@ module line_buffer (
   genvar bank;
   generate
     for (bank = 0; bank < 8; bank = bank + 1) begin : raw_bank
-      wire bank_read_a  = read_a & phase_is(bank_phase, bank + READ_A_STAGE - 2);
-      wire bank_read_b  = read_b & phase_is(bank_phase, bank + READ_B_STAGE - 2);
-      wire bank_write_w = write_w & phase_is(bank_phase, bank + WRITE_W_STAGE - 2);
+      wire bank_read_a  = read_a & phase_now[(bank + READ_A_STAGE - 2) % 8];
+      wire bank_read_b  = read_b & phase_now[(bank + READ_B_STAGE - 2) % 8];
+      wire bank_write_w = write_w & phase_now[(bank + WRITE_W_STAGE - 2) % 8];
 
       // Control registers beside the macro
       reg       enable;
@@ -240,8 +235,8 @@ module line_buffer (
     end
 
     for (bank = 0; bank < 8; bank = bank + 1) begin : guide_bank
-      wire bank_read_b  = read_b & phase_is(bank_phase, bank + READ_B_STAGE - 2);
-      wire bank_write_w = write_w & phase_is(bank_phase, bank + WRITE_W_STAGE - 2);
+      wire bank_read_b  = read_b & phase_now[(bank + READ_B_STAGE - 2) % 8];
+      wire bank_write_w = write_w & phase_now[(bank + WRITE_W_STAGE - 2) % 8];
 
       // Control registers beside the macro
       reg       enable;
@@ -308,9 +303,9 @@ module line_buffer (
           select_b_raw[bank]   <= 1'b0;
           select_b_guide[bank] <= 1'b0;
         end else begin
-          select_a[bank]       <= selecting_a & phase_is(bank_phase, bank + SELECT_A_STAGE - 3);
-          select_b_raw[bank]   <= selecting_b & phase_is(bank_phase, bank + SELECT_B_STAGE - 3);
-          select_b_guide[bank] <= selecting_b & phase_is(bank_phase, bank + SELECT_B_STAGE - 3);
+          select_a[bank]       <= selecting_a & phase_now[(bank + SELECT_A_STAGE - 3) % 8];
+          select_b_raw[bank]   <= selecting_b & phase_now[(bank + SELECT_B_STAGE - 3) % 8];
+          select_b_guide[bank] <= selecting_b & phase_now[(bank + SELECT_B_STAGE - 3) % 8];
         end
       end
     end
