@@ -18,9 +18,9 @@ module guide_window (
   output reg         cross_valid,
   output reg [199:0] cross_h,
   output reg [199:0] cross_v,
-  output reg [3:0]   cross_green,
+  output     [3:0]   cross_green,
   output     [3:0]   cross_p,
-  output reg [3:0]   cross_q,
+  output     [3:0]   cross_q,
   output reg         cross_last
 );
 
@@ -149,16 +149,6 @@ module guide_window (
     end
   end
 
-  // Colour of each lane
-  wire [3:0] green_site;
-
-  assign green_site[0] = middle_phase[1] ^ middle_cfa_col;
-  assign green_site[1] = middle_phase[1] ^ middle_cfa_col;
-  assign green_site[2] = ~(middle_phase[1] ^ middle_cfa_col);
-  assign green_site[3] = ~(middle_phase[1] ^ middle_cfa_col);
-
-  // Lanes 1 and 3 stand on odd columns
-  assign cross_p = 4'b1010;
 
   // ==========================================================================
   // Cross registers
@@ -168,12 +158,22 @@ module guide_window (
 
   clock_gate cross_gate (.clk(clk), .enable(centre_valid), .test_enable(test_enable), .gated_clk(cross_clk));
 
+  reg lower_lanes_green;
+  reg odd_row;
+
   always @(posedge cross_clk) begin
-    cross_h     <= horizontal;
-    cross_v     <= vertical;
-    cross_green <= green_site;
-    cross_q     <= {4{middle_phase[0]}};
+    cross_h           <= horizontal;
+    cross_v           <= vertical;
+    lower_lanes_green <= middle_phase[1] ^ middle_cfa_col;
+    odd_row           <= middle_phase[0];
   end
+
+  // Lanes 0 and 1 share a colour, lanes 2 and 3 the other
+  assign cross_green = {~lower_lanes_green, ~lower_lanes_green, lower_lanes_green, lower_lanes_green};
+  assign cross_q     = {4{odd_row}};
+
+  // Lanes 1 and 3 stand on odd columns
+  assign cross_p = 4'b1010;
 
   always @(posedge clk) begin
     if (reset) begin

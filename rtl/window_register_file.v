@@ -19,13 +19,13 @@ module window_register_file (
   input              cfa_col,
   output reg         lane_valid,
   output reg         lane_last,
-  output reg [3:0]   lane_mode_pass,
-  output reg [3:0]   lane_mode_green,
+  output     [3:0]   lane_mode_pass,
+  output     [3:0]   lane_mode_green,
   output reg [39:0]  lane_centre_raw,
   output reg [47:0]  lane_centre_guide,
   output reg [319:0] lane_sample_raw,
   output reg [383:0] lane_sample_guide,
-  output reg [31:0]  lane_sample_used,
+  output     [31:0]  lane_sample_used,
   output             evict_valid,
   output     [239:0] evict_raw,
   output     [239:0] evict_guide
@@ -285,9 +285,6 @@ module window_register_file (
   // Each port decodes its site one cycle ahead, while the centre group is
   // still the newest, into one select flop per reachable site.
   wire [703:0] port_values;
-  wire [31:0]  used_next;
-  wire [3:0]   mode_pass_next;
-  wire [3:0]   mode_green_next;
 
   genvar lane;
   genvar port;
@@ -296,17 +293,9 @@ module window_register_file (
 
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
-      wire [1:0] x_phase = lane ^ {middle_cfa_col, 1'b0};
-
-      assign mode_pass_next[lane]  = pass_phase(middle_phase, x_phase);
-      assign mode_green_next[lane] = green_phase(middle_phase, x_phase);
-
       for (port = 0; port < 8; port = port + 1) begin : ports
         wire [6:0]   address = sample_site(lane, port, newest_phase, newest_cfa_col, newest_fill, newest_first, newest_last);
-        wire [6:0]   centre_address = sample_site(lane, port, middle_phase, middle_cfa_col, FILL_NONE, 1'b0, 1'b0);
         wire [879:0] terms;
-
-        assign used_next[8 * lane + port] = centre_address[6];
 
         for (site = 0; site < 40; site = site + 1) begin : sites
           if (site_reachable(lane, port, site)) begin : reachable
@@ -342,13 +331,15 @@ module window_register_file (
 
   clock_gate lane_gate (.clk(clk), .enable(centre_valid), .test_enable(test_enable), .gated_clk(lane_clk));
 
+  reg [1:0] lane_phase;
+  reg       lane_cfa_col;
+
   integer lane_index;
   integer port_index;
 
   always @(posedge lane_clk) begin
-    lane_mode_pass   <= mode_pass_next;
-    lane_mode_green  <= mode_green_next;
-    lane_sample_used <= used_next;
+    lane_phase   <= middle_phase;
+    lane_cfa_col <= middle_cfa_col;
     for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin
       lane_centre_raw[10 * lane_index +: 10]   <= middle_raw[80 + 10 * lane_index +: 10];
       lane_centre_guide[12 * lane_index +: 12] <= middle_guide[96 + 12 * lane_index +: 12];
@@ -358,6 +349,25 @@ module window_register_file (
       lane_sample_guide[12 * port_index +: 12] <= port_values[22 * port_index + 10 +: 12];
     end
   end
+
+  // Modes and used flags follow from the registered phase
+  genvar decode_lane;
+  genvar decode_port;
+
+  generate
+    for (decode_lane = 0; decode_lane < 4; decode_lane = decode_lane + 1) begin : lane_decode
+      wire [1:0] x_phase = decode_lane ^ {lane_cfa_col, 1'b0};
+
+      assign lane_mode_pass[decode_lane]  = pass_phase(lane_phase, x_phase);
+      assign lane_mode_green[decode_lane] = green_phase(lane_phase, x_phase);
+
+      for (decode_port = 0; decode_port < 8; decode_port = decode_port + 1) begin : port_decode
+        wire [6:0] address = sample_site(decode_lane, decode_port, lane_phase, lane_cfa_col, FILL_NONE, 1'b0, 1'b0);
+
+        assign lane_sample_used[8 * decode_lane + decode_port] = address[6];
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
