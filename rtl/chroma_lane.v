@@ -185,11 +185,13 @@ module chroma_lane (
   // Stage 5: partial products of numerator and reciprocal
   // ==========================================================================
 
-  wire signed [28:0] product_low  = stage4_numerator * $signed({1'b0, stage4_reciprocal[7:0]});
-  wire signed [28:0] product_high = stage4_numerator * $signed({1'b0, stage4_reciprocal[15:8]});
+  // The numerator is at most 4095*S and the reciprocal at most (2^15+S/2)/S,
+  // so the product stays below 2^28 in magnitude and its high part below 2^20.
+  wire signed [27:0] product_low  = stage4_numerator * $signed({1'b0, stage4_reciprocal[7:0]});
+  wire signed [20:0] product_high = stage4_numerator * $signed({1'b0, stage4_reciprocal[15:8]});
 
-  reg signed [28:0] stage5_product_low;
-  reg signed [28:0] stage5_product_high;
+  reg signed [27:0] stage5_product_low;
+  reg signed [20:0] stage5_product_high;
   reg        [11:0] stage5_base;
 
   always @(posedge stage_clk[5]) begin
@@ -202,8 +204,7 @@ module chroma_lane (
   // Stage 6: accumulate and round
   // ==========================================================================
 
-  // The product is below 2^28 in magnitude, so 30 bits hold the sum.
-  wire signed [29:0] high_shifted = {stage5_product_high[21:0], 8'd0};
+  wire signed [29:0] high_shifted = $signed({stage5_product_high, 8'd0});
   wire signed [29:0] low_extended = stage5_product_low;
   wire signed [29:0] base_shifted = {3'b000, stage5_base, 15'd0};
   wire signed [29:0] rounding     = 30'sd65536;

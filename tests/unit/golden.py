@@ -330,6 +330,9 @@ def chroma_lane_vectors(folder):
         cases.append(case("weighted", 0, 0, [1023] * 8, [0] * 8, 0xff, similarity))
         cases.append(case("weighted", 0, 0, [0] * 8, [0] * 8, 0xff, similarity))
         cases.append(case("weighted", 1023, 4095, [1023] * 8, [4095] * 8, 0xff, similarity))
+        for used in (0x01, 0x80):
+            cases.append(case("weighted", 0, 4095, [0] * 8, [4095] * 8, used, similarity))
+            cases.append(case("weighted", 1023, 0, [1023] * 8, [0] * 8, used, similarity))
         for centre_guide in (0, 2048, 4095):
             guides = [min(max(centre_guide + d, 0), 4095) for d in (31, -32, 63, -64, 480, -511, 512, -4095)]
             cases.append(case("weighted", 0, centre_guide, [random.choice([0, 1023]) for _ in range(8)],
