@@ -6,7 +6,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 set block [ord::get_db_block]
-hook before_placement
 
 # Global placement
 global_placement -timing_driven -density $placement_density
@@ -69,6 +68,8 @@ dict for {class selection} $classes {
     report_checks -path_delay max -format full_clock_expanded -digits 1 \
         -fields {slew cap fanout} {*}$selection
 }
+
+# Split of the near paths
 hook after_placement
 
 # Congestion
