@@ -49,18 +49,19 @@ The outline is a rectangle exactly twice as wide as tall. Starting
 utilization is the standard-cell area, taps included, over the core area less
 the macros, after scan insertion and before timing repair. The plan's first
 outline of 381.0 by 190.5 um followed from the estimate of 15,600 um2 of
-cells. The first full synthesis, 43,395 cells, gives 8,064 um2 after scan
+cells. The first full synthesis, 43,395 cells, gave 8,064 um2 after scan
 insertion with taps, which in that outline starts at 29%. The core is
 therefore derived again from the synthesized area, with the scan enable tree
-of section 5 included, as listed below.
+of section 5 included, as listed below. The figures are those of the
+current netlist of 43,331 cells, which keeps the same core.
 
 ====================================  ===============================
 Item                                  Value
 ====================================  ===============================
-Cells at the start, taps in           8,097.1 um2
+Cells at the start, taps in           8,086.9 um2
 Macros                                44,688.0 um2
-Core for 56%                          44,688 + 8,097 / 0.56 = 59,147 um2
-Core height, sqrt(59,147 / 2)         171.97 um, rounded to 637 rows
+Core for 56%                          44,688 + 8,087 / 0.56 = 59,129 um2
+Core height, sqrt(59,129 / 2)         171.94 um, rounded to 637 rows
 Core                                  343.98 by 171.99 um
 Starting utilization                  55.9%
 Die margin                            0.27 um above and below, 0.54 um at each side
@@ -124,24 +125,24 @@ are listed below.
 =================  =========  ======================================  =======  ======
 Region             Area um2   Contents at the start                   Start    Placed
 =================  =========  ======================================  =======  ======
-Centre column      6,532      Chroma lanes, most of the window        65.4%    72.6%
+Centre column      6,532      Chroma lanes, most of the window        67.0%    70.7%
                               register file, guide lanes, input and
                               output stages, bus stage 2
-Middle channel     1,212      Window register file, line-buffer       41.3%    43.4%
+Middle channel     1,212      Window register file, line-buffer       38.6%    43.1%
                               write staging, guide window
-Vertical channels  6,721      Read capture and selection, bus         48.9%    51.8%
+Vertical channels  6,721      Read capture and selection, bus         47.7%    52.5%
                               stages 1 and 3, and beside the centre
                               the overflow of the guide pass and the
                               window register file
 =================  =========  ======================================  =======  ======
 
-The cut across a macro column of the west half carries up to 1,880 nets,
+The cut across a macro column of the west half carries up to 1,860 nets,
 almost all on M6, the only E-W layer over the macros. About 320 of them are
 the phase-detect bus and most of the rest are line-buffer read and write
 data. Against these stand about 2,690 M6 tracks over the full height, less
 13% for the M6 straps, so the worst cut fills about 80% of M6. The trial
-global route after placement ends without overflow, with M6 at 52% and M3 at
-61% of their capacity over the die. The tightest spot is the east pin edge of
+global route after placement ends without overflow, with M6 at 49% and M3 at
+56% of their capacity over the die. The tightest spot is the east pin edge of
 raw banks 1 and 5, at x = 107 to 109 um, where pin escape and the cut
 meet.
 
@@ -207,10 +208,10 @@ the load listed below.
 Load                            Value
 ==============================  =================================================
 SRAM macros                     16 at 2 mW, 32 mW
-Logic at the typical corner     99 mW, placed netlist, every input toggling in a
+Logic at the typical corner     101 mW, placed netlist, every input toggling in a
                                 fifth of the cycles, before the clock tree
-Mean density in the regions     99 mW over 14,473 um2, 6.8 uW/um2
-Centre column                   8.0 uW/um2 at 65.4% against 55.9%, 11.4 uA/um2
+Mean density in the regions     101 mW over 14,473 um2, 7.0 uW/um2
+Centre column                   8.4 uW/um2 at 67.0% against 55.9%, 12.0 uA/um2
 Feed                            Top M8 straps of each net every 10.8 um, at
                                 their crossings with the M7 pins
 ==============================  =================================================
@@ -223,14 +224,14 @@ chosen grid are listed below.
 ==============================  ==========================================  ========
 Level                           Current and span                            Drop
 ==============================  ==========================================  ========
-Rails, M1 with M2, 27.8 ohm/um  3.1 uA/um over 1.62 um                      0.03 mV
-Vias M2 to M5                   5.0 uA a crossing, about 20 ohm             0.10 mV
-M5, 3.86 ohm/um                 18.5 uA/um over 6.48 um                     0.37 mV
-Vias M5 to M6                   120 uA a crossing, 5.9 ohm                  0.71 mV
-M6, 1.32 ohm/um                 74 uA/um over 5.40 um                       0.36 mV
-Vias M6 to M7                   399 uA a crossing, 0.29 ohm                 0.12 mV
-M7, 0.74 ohm/um                 62 uA/um over 10.8 um                       0.66 mV
-Sum                                                                         2.4 mV
+Rails, M1 with M2, 27.8 ohm/um  3.2 uA/um over 1.62 um                      0.03 mV
+Vias M2 to M5                   5.2 uA a crossing, about 20 ohm             0.10 mV
+M5, 3.86 ohm/um                 19.4 uA/um over 6.48 um                     0.39 mV
+Vias M5 to M6                   126 uA a crossing, 5.9 ohm                  0.74 mV
+M6, 1.32 ohm/um                 78 uA/um over 5.40 um                       0.38 mV
+Vias M6 to M7                   420 uA a crossing, 0.29 ohm                 0.12 mV
+M7, 0.74 ohm/um                 65 uA/um over 10.8 um                       0.70 mV
+Sum                                                                         2.5 mV
 ==============================  ==========================================  ========
 
 The hand figures assume the mean density. The grid analysis of the placed
@@ -247,7 +248,7 @@ M5, M6 and M7 pitch (um)                VDD drop    VSS drop
 10.80, 10.80, 21.60                     13.4%       16.4%
 2.16, 4.32, 10.80                       2.31%       2.33%
 1.62, 4.32, 5.40                        1.69%       1.48%
-1.62, 6.48, 5.40 (chosen)               1.78%       1.86%
+1.62, 6.48, 5.40 (chosen)               1.66%       1.76%
 ======================================  ==========  ==========
 
 The M5 pitch moves the drop most, since it sets how far the rail current
@@ -273,12 +274,12 @@ The figures are listed below.
 ==============================  ==================================================
 Item                            Value
 ==============================  ==================================================
-Scan flops                      12,696
-Chains                          16, of 793 or 794 flops
+Scan flops                      12,645
+Chains                          16, of 790 or 791 flops
 Ports                           ``scan_in[i]`` and ``scan_out[i]``, chains 0 to 7
                                 west of ``pix_clk``, 8 to 15 east of it
-``scan_en``                     Own buffer tree by location: 8 trunk, 76 branch
-                                and 534 leaf buffers over 6, 24 and 96 um tiles
+``scan_en``                     Own buffer tree by location: 8 trunk, 73 branch
+                                and 520 leaf buffers over 6, 24 and 96 um tiles
 Clock gates                     85, test enable on ``scan_en``
 ==============================  ==================================================
 
@@ -314,43 +315,43 @@ listed below.
 ================================  =============================================
 Result                            Value
 ================================  =============================================
-Worst setup slack                 +12.2 ps, timed afresh from the saved database
+Worst setup slack                 +13.0 ps, timed afresh from the saved database
 Total negative slack              0 ps
-Cells after synthesis             43,395, with 12,696 flops and 16 macros
-Cells after scan insertion        50,680: less the 16 buffers that drove the
-                                  scan outputs low, plus 618 scan enable
+Cells after synthesis             43,331, with 12,645 flops and 16 macros
+Cells after scan insertion        50,599: less the 16 buffers that drove the
+                                  scan outputs low, plus 601 scan enable
                                   buffers and 6,683 taps
-Logic cells after repair          53,524 (60,223 with taps and macros)
-Buffers added by placement        730 at the ports, 1,168 for slew and load,
-                                  697 for setup (1,453 taken out)
-SLVT share                        7.3% of logic cells
-Trial global route                No overflow, M6 52%, M3 61%
-Run time on six threads           Floorplan 2.1 s, scan 4.4 s, placement 28.7 s
+Logic cells after repair          52,020 (58,719 with taps and macros)
+Buffers added by placement        758 at the ports, 852 for slew and load,
+                                  791 for setup (1,909 taken out)
+SLVT share                        6.8% of logic cells
+Trial global route                No overflow, M6 49%, M3 56%
+Run time on six threads           Floorplan 2 s, scan 4 s, placement 29 s
 ================================  =============================================
 
 A run at the fixed thread count repeats exactly. The worst path of each class
-is listed below. The arithmetic of the chroma and guide lanes sets the clock,
-with 430 to 520 ps of logic and 20 to 80 ps of wire. The read-B selection of
-the line buffer is the one wire-bound path near the limit, with 258 ps of
-buffers and 176 ps of wire over 303 um from the channels to the centre.
+is listed below. The arithmetic of the guide and chroma lanes sets the clock:
+every path within 30 ps of the limit spends 400 to 520 ps in logic and 20 to
+50 ps in wire. The read-B selection of the line buffer, which crosses up to
+300 um from the channels to the centre, is the most wire-bound class.
 
 ======================================  ========  ======================================
 Class                                   Slack     Worst path
 ======================================  ========  ======================================
-Chroma lane                             +12.2 ps  Reciprocal to low product
-Line-buffer read B to window            +12.8 ps  Bank selection to window input
-Guide window to guide lane              +15.6 ps  Green flag to vertical estimate
-Window register file to chroma lane     +17.1 ps  Lane sample to first difference
-Window read to lane register            +97.2 ps  Middle slot to lane sample
-Phase-detect input to stage 1           +69.3 ps  ``pd_in`` to ``west_stage``
-Phase-detect stage 1 to 2               +79.1 ps  ``west_stage`` to ``centre_stage``
-Phase-detect stage 2 to 3               +85.4 ps  ``centre_stage`` to ``pd_out``
-Phase-detect stage 3 to output          +48.2 ps  ``pd_out`` register to port
-Pixel input to port register            +244 ps   ``in_data`` to ``beat_data``
-Port register to pixel output           +110 ps   ``out_sol`` register to port
-SRAM read to capture                    +231 ps   Macro output to capture flop
-Write data to SRAM                      +158 ps   Write register to macro input
-Clock gate enables                      +331 ps   Read done to capture gate
+Guide lane                              +13.0 ps  Threshold to weighted difference
+Chroma lane                             +14.2 ps  Numerator to high product
+Line-buffer read B to window            +39.8 ps  Bank selection to window input
+Window register file to chroma lane     +51.8 ps  Lane centre to similarity bucket
+Window read to lane register            +80.2 ps  Newest guide row to lane sample
+Phase-detect input to stage 1           +84.7 ps  ``pd_in`` to ``west_stage``
+Phase-detect stage 1 to 2               +82.0 ps  ``west_stage`` to ``centre_stage``
+Phase-detect stage 2 to 3               +81.8 ps  ``centre_stage`` to ``pd_out``
+Phase-detect stage 3 to output          +65.5 ps  ``pd_out`` register to port
+Pixel input to port register            +258 ps   ``in_data`` to ``beat_data``
+Port register to pixel output           +196 ps   ``out_data`` register to port
+SRAM read to capture                    +246 ps   Macro output to capture flop
+Address to SRAM                         +120 ps   Bank address register to macro
+Clock gate enables                      +339 ps   Guide window valid to lane gate
 ======================================  ========  ======================================
 
 8. Flow
