@@ -6,7 +6,6 @@
 source [file join [file dirname [info script]] regions.tcl]
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set die_width  [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
 # Free tracks
