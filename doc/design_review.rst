@@ -170,3 +170,35 @@ A second reading of the plan found the case below.
        line-buffer schedule never moves.
      - ``test=gaps``, with gaps of every length modulo 8, rows shorter and
        longer than N, and early row starts
+
+4. Changes after the first synthesis
+====================================
+
+The first synthesis gave about half the estimated cell area, and the outline
+derived from it at 56% changed the floorplan. The change was reviewed in the
+same way, by working the cut across the macro columns and the regions through
+the new outline. The case and its settlement are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 11
+     - At 8,097 um2 of cells and 56% starting utilization, the core is
+       343.98 by 171.99 um, the macros take 168 um of its height, and the
+       middle channel is 3.96 um tall. The guide pass no longer fits there,
+       and every east-west net between the channels and the centre crosses
+       a macro column on M6, up to 1,880 nets against about 2,340 free M6
+       tracks.
+     - Medium
+     - The guide pass stands in the centre column and the vertical channels
+       beside it, the centre column keeps its 70% budget, and the M6 strap
+       pitch is widened to free about 190 tracks. The outline stays at 56%,
+       since a taller core would only lower the starting utilization.
+     - Floorplan check script (regions at most 70%), trial global route
+       without overflow, placed timing
