@@ -1,0 +1,134 @@
+.. =============================================================================
+.. README.rst  Runs of the launceston block
+.. =============================================================================
+
+=======================
+Launceston-RMS Runs
+=======================
+
+1. Runs
+=======
+
+Every run that decided something is listed below, failed ones too, with the
+commit that landed its outcome and the record that gives its cause, fix and
+figures. Slack is in ps at SS (0.63 V, 100 C) with the sign-off derates and
+uncertainty. Up to placement the clocks are ideal and the wires are
+estimated. WNS and TNS are setup slack, hold is the worst hold slack, overflow
+is the trial global route's, DRC is the router's count, and area is the
+standard-cell area, taps in. A dash marks a figure that the stage does not
+give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 14 12 7 7 9 6 12 9
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - First full synthesis (synthesis_first)
+     - 8ad7f14
+     - Synthesis
+     - -45.6 by synthesis's model, +52.6 on cells alone
+     - 0
+     - -
+     - -
+     - -
+     - 8,064 after scan
+     - 43,395
+   * - Plan's outline (placement_plan_outline)
+     - 83eca93
+     - Placement
+     - +16
+     - 0
+     - -
+     - -
+     - -
+     - 29% start
+     - -
+   * - Core of 636 rows (outline_56)
+     - 132c271
+     - Placement
+     - +22
+     - 0
+     - -
+     - 22 tracks
+     - -
+     - 8,035 at start
+     - -
+   * - Grid pitches and M6 (power_grid)
+     - 4155a49
+     - Placement, drop estimate
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - Bus stage strips (phase_detect_strips)
+     - 4d3c191
+     - Placement
+     - +34 on pd_in
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - Scan enable tree (scan_enable_tree)
+     - 7d1c35c
+     - Scan, placement
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 56.7% start
+     - 601 buffers
+   * - Core of 637 rows (outline_56)
+     - fd0de65
+     - Placement
+     - +14
+     - 0
+     - -
+     - 0
+     - -
+     - 8,097 at start
+     - -
+   * - Early sign-off (early_signoff)
+     - 0e245f4
+     - Early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Sign-off on the placed layout (signoff_placed)
+     - ba8be54
+     - Placement, 15 checks pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,518.7
+     - 43,379
+   * - Current netlist (outline_56)
+     - 55c5eef
+     - Placement
+     - +13.0
+     - 0
+     - -
+     - 0
+     - -
+     - 8,474.7
+     - 43,331
