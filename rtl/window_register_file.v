@@ -151,42 +151,43 @@ module window_register_file (
     end
   endfunction
 
-  // Row fill codes 1 and 3 centre an even row, 2 and 4 an odd one
-  function fill_possible;
-    input integer fill;
-    input integer y_phase;
-    begin
-      if (fill == FILL_NONE)
-        fill_possible = 1'b1;
-      else if (fill == FILL_FIRST_ROW || fill == FILL_SECOND_LAST_ROW)
-        fill_possible = (y_phase % 2) == 0;
-      else
-        fill_possible = (y_phase % 2) == 1;
-    end
-  endfunction
-
-  // Sites that one port can address over every phase and border
-  function site_reachable;
-    input integer lane;
-    input integer port;
-    input integer site;
-    integer       y_phase;
-    integer       cfa_column;
-    integer       fill;
-    integer       border;
-    reg   [6:0]   address;
-    begin
-      site_reachable = 1'b0;
-      for (y_phase = 0; y_phase < 4; y_phase = y_phase + 1)
-        for (cfa_column = 0; cfa_column < 2; cfa_column = cfa_column + 1)
-          for (fill = 0; fill < 5; fill = fill + 1)
-            for (border = 0; border < 3; border = border + 1) begin
-              address = sample_site(lane, port, y_phase, cfa_column, fill, border == 1, border == 2);
-              if (fill_possible(fill, y_phase) && address[6] && address[5:0] == site)
-                site_reachable = 1'b1;
-            end
-    end
-  endfunction
+  // Sites that each port can address over every colour phase, row fill and
+  // column fill. One byte per row, rows r-2 down to r-6, and bit n of a byte
+  // is column n-2 of the centre group.
+  localparam [1279:0] REACHABLE_SITES = {
+    40'h48_00_00_00_48,  // lane 3 port 7
+    40'h08_00_00_00_08,  // lane 3 port 6
+    40'h20_88_88_00_a8,  // lane 3 port 5
+    40'h10_48_48_00_58,  // lane 3 port 4
+    40'h00_28_08_00_28,  // lane 3 port 3
+    40'h00_98_00_88_98,  // lane 3 port 2
+    40'h00_68_00_48_68,  // lane 3 port 1
+    40'h00_18_00_08_18,  // lane 3 port 0
+    40'h08_00_00_08_00,  // lane 2 port 7
+    40'h04_00_00_04_00,  // lane 2 port 6
+    40'h68_48_00_68_00,  // lane 2 port 5
+    40'h18_08_00_18_00,  // lane 2 port 4
+    40'h24_04_00_24_00,  // lane 2 port 3
+    40'h58_00_48_10_48,  // lane 2 port 2
+    40'h28_00_08_00_28,  // lane 2 port 1
+    40'h14_00_04_00_14,  // lane 2 port 0
+    40'h10_00_00_00_10,  // lane 1 port 7
+    40'h12_00_00_00_12,  // lane 1 port 6
+    40'h08_20_20_00_28,  // lane 1 port 5
+    40'h04_10_10_00_14,  // lane 1 port 4
+    40'h00_1a_12_00_1a,  // lane 1 port 3
+    40'h00_24_00_20_24,  // lane 1 port 2
+    40'h00_18_00_10_18,  // lane 1 port 1
+    40'h00_16_00_12_16,  // lane 1 port 0
+    40'h12_00_00_12_00,  // lane 0 port 7
+    40'h11_00_00_11_00,  // lane 0 port 6
+    40'h18_10_00_18_00,  // lane 0 port 5
+    40'h16_12_00_16_00,  // lane 0 port 4
+    40'h19_11_00_19_00,  // lane 0 port 3
+    40'h14_00_10_04_10,  // lane 0 port 2
+    40'h1a_00_12_00_1a,  // lane 0 port 1
+    40'h15_00_11_00_15   // lane 0 port 0
+  };
 
   // ==========================================================================
   // Group slots
@@ -289,16 +290,17 @@ module window_register_file (
   genvar lane;
   genvar port;
   genvar site;
-  genvar bit_index;
 
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
       for (port = 0; port < 8; port = port + 1) begin : ports
+        localparam [39:0] REACHABLE = REACHABLE_SITES[40 * (8 * lane + port) +: 40];
+
         wire [6:0]   address = sample_site(lane, port, newest_phase, newest_cfa_col, newest_fill, newest_first, newest_last);
         wire [879:0] terms;
 
         for (site = 0; site < 40; site = site + 1) begin : sites
-          if (site_reachable(lane, port, site)) begin : reachable
+          if (REACHABLE[site]) begin : reachable
             reg select;
 
             always @(posedge slot_clk)
@@ -310,15 +312,16 @@ module window_register_file (
           end
         end
 
-        for (bit_index = 0; bit_index < 22; bit_index = bit_index + 1) begin : bits
-          wire [39:0] column_bits;
+        reg [21:0] value;
+        integer    term;
 
-          for (site = 0; site < 40; site = site + 1) begin : gather
-            assign column_bits[site] = terms[22 * site + bit_index];
-          end
-
-          assign port_values[22 * (8 * lane + port) + bit_index] = |column_bits;
+        always @* begin
+          value = 22'd0;
+          for (term = 0; term < 40; term = term + 1)
+            value = value | terms[22 * term +: 22];
         end
+
+        assign port_values[22 * (8 * lane + port) +: 22] = value;
       end
     end
   endgenerate

@@ -6,6 +6,8 @@
 import argparse
 import os
 import random
+import re
+import sys
 
 RED, GREEN, BLUE = "R", "G", "B"
 CFA = [[RED, GREEN], [GREEN, BLUE]]
@@ -560,6 +562,46 @@ def expect_windows(vectors, stream, raw, guide, words, height, width, origin):
     stream.pending = []
 
 
+# ----------------------------------------------------------------------------
+# Read port coverage of the window register file
+# ----------------------------------------------------------------------------
+
+def reachable_sites():
+    """Sites each read port addresses, as row * 8 + column + 2, from every
+    centre of small frames at every origin."""
+    height, groups = 8, 16
+    width = 4 * groups
+    masks = [0] * 32
+    for origin in range(4):
+        for y in range(height):
+            for group in (0, 1, groups - 1):
+                for lane in range(4):
+                    x = 4 * group + lane
+                    if site_mode(y, x, origin) != "weighted":
+                        continue
+                    for port, (dy, dx) in enumerate(sample_offsets(y, x, origin)):
+                        row = fill_row(y + dy, height) - y + 2
+                        column = fill_column(x + dx, width) - 4 * group
+                        masks[8 * lane + port] |= 1 << (8 * row + column + 2)
+    return masks
+
+
+def check_sites(path):
+    table = {}
+    for line in open(path):
+        match = re.match(r"\s*40'h([0-9a-f_]+),?\s*// lane (\d) port (\d)", line)
+        if match:
+            table[8 * int(match.group(2)) + int(match.group(3))] = int(match.group(1).replace("_", ""), 16)
+    errors = 0
+    for index, mask in enumerate(reachable_sites()):
+        if table.get(index) != mask:
+            errors += 1
+            print("SITES MISMATCH lane %d port %d: table %s, reachable %010x"
+                  % (index // 8, index % 8, "%010x" % table[index] if index in table else "missing", mask))
+    print("SITES %s" % ("PASS" if errors == 0 else "FAIL"))
+    return errors == 0
+
+
 UNITS = {
     "guide_lane": guide_lane_vectors,
     "chroma_lane": chroma_lane_vectors,
@@ -569,14 +611,17 @@ UNITS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the vectors of one unit bench.")
-    parser.add_argument("unit", choices=sorted(UNITS))
-    parser.add_argument("folder")
+    parser = argparse.ArgumentParser(description="Write the vectors of one unit bench, or check the "
+                                                 "read port sites of the window register file.")
+    parser.add_argument("unit", choices=sorted(UNITS) + ["sites"])
+    parser.add_argument("path", help="vector folder, or the window register file source for sites")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
+    if arguments.unit == "sites":
+        sys.exit(0 if check_sites(arguments.path) else 1)
     random.seed(arguments.seed)
-    os.makedirs(arguments.folder, exist_ok=True)
-    UNITS[arguments.unit](arguments.folder)
+    os.makedirs(arguments.path, exist_ok=True)
+    UNITS[arguments.unit](arguments.path)
 
 
 if __name__ == "__main__":

@@ -44,6 +44,15 @@ run_unit() {
     source=$folder/$unit.v
   fi
 
+  # Every read port must cover exactly the sites its lane can address
+  if [ "$unit" = window_register_file ]; then
+    if ! python3 "$root/tests/unit/golden.py" sites "$source" > "$folder/sites.log" 2>&1; then
+      grep -m 3 "SITES" "$folder/sites.log"
+      return 1
+    fi
+    grep "SITES" "$folder/sites.log"
+  fi
+
   if ! python3 "$root/tests/unit/golden.py" "$unit" "$folder/vectors" --seed "$seed" > "$folder/golden.log" 2>&1; then
     echo "GOLDEN ERROR $unit"
     return 2
