@@ -15,3 +15,6 @@ layout_run = $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS) $(1) > 
 
 # Tool-only steps that the stage scripts source by name
 LAYOUT_HOOKS := tools/hooks
+
+# Stream-out of the final layout, by laypnr's own write_gds
+GDS_SCRIPT := tools/write_gds.tcl
