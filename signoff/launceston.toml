@@ -3,16 +3,17 @@
 # Sign-off configuration of the launceston block
 # ==============================================================================
 
-include = "signoff/launceston.limits.toml"
+include = ["signoff/launceston.limits.toml", "signoff/launceston.feeds.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
 # Build results
 # ------------------------------------------------------------------------------
-# The layout is the placed design until the flow routes.
+# The layout is the routed design after the ECO, with its GDS.
 [files]
 synth = "build/synth/launceston.v"
-def   = "build/pnr/launceston.placed.def"
+def   = "build/pnr/launceston.final.def"
+gds   = "build/pnr/launceston.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
