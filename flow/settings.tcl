@@ -35,7 +35,9 @@ set pd_stage_registers {phase_detect.west_stage phase_detect.centre_stage phase_
 set pd_strip_width   2.16
 
 # Keep-outs
-set halo_pin_side    1.08
+# The pin side keeps 1.62 um, since at 1.08 um the global route overflowed by
+# a track at the pin edges of raw banks 1 and 4.
+set halo_pin_side    1.62
 set halo_row_side    0.54
 set tap_distance     25.0
 set tap_limit        30.0
