@@ -60,6 +60,29 @@ place-run:
 .PHONY: floorplan floorplan-run flow-scan scan-run flow-place place-run
 
 # ------------------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------------------
+# From the clock tree on, both corners and both modes are timed together,
+# on a thread count of their own.
+LATE_THREADS ?= 8
+LATE_COMMON  := flow/clock_skew.tcl flow/reports.tcl $(SHIFT_SDC)
+
+late_environment = FLOW_CORNERS="slow fast" FLOW_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)"
+
+CTS_INPUTS = $(PNR_DIR)/3_place.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow/cts.tcl
+
+cts: place
+	@$(call stamped,$(PNR_DIR)/4_cts.sha256,$(CTS_INPUTS),$(PNR_DIR)/4_cts.odb,$(MAKE) --no-print-directory cts-run)
+
+cts-run: PNR_THREADS = $(LATE_THREADS)
+cts-run:
+	$(layout_environment) $(late_environment) FLOW_DB_IN=$(PNR_DIR)/3_place.odb \
+	    $(call layout_run,flow/cts.tcl,$(PNR_REPORTS)/4_cts.log)
+	sed -n '/^==== clock tree figures/,/^Design area/p' $(PNR_REPORTS)/4_cts.log
+
+.PHONY: cts cts-run
+
+# ------------------------------------------------------------------------------
 # Drop estimate of the grid
 # ------------------------------------------------------------------------------
 ir-estimate:

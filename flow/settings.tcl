@@ -8,6 +8,7 @@ set design_name      launceston
 
 # Kit
 set platform_dir     $::env(FLOW_HOME)/platforms/asap7
+set corner_process   {slow SS fast FF}
 set site_name        asap7sc7p5t
 set tap_master       TAPCELL_ASAP7_75t_R
 set sram_master      fakeram7_256x256
@@ -73,7 +74,26 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 set placement_density 0.62
 set setup_margin      0.0
 
+# Clock tree
+# The tree is built of LVT buffers, which cut its insertion delay and with it
+# the share that on-chip variation takes. The SRAM lead is their clock's lead
+# over the registers' mean at the fast corner, where input hold binds.
+set clock_port        pix_clk
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                       BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew    25.0
+set trunk_levels      3
+set sram_clock_pin    clk
+set sram_clock_lead   45.0
+set sram_tap_buffer   BUFx4_ASAP7_75t_L
+set sram_tap_delay    30.0
+set sram_tap_reach    30.0
+set cts_setup_margin  10.0
+set hold_margin       10.0
+
 # Routing
 set signal_layers    {M2 M7}
 set clock_layers     {M5 M7}
 set top_layer        M7
+
