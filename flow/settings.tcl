@@ -92,8 +92,25 @@ set sram_tap_reach    30.0
 set cts_setup_margin  10.0
 set hold_margin       10.0
 
+# Global route
+set grt_setup_margin  5.0
+
 # Routing
 set signal_layers    {M2 M7}
 set clock_layers     {M5 M7}
 set top_layer        M7
+set filler_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                      FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# ECO
+# A routed net counts as detoured when its wire exceeds both the length and
+# the multiple of its pins' span below.
+set eco_setup_margin  5.0
+set eco_hold_margin   3.0
+set eco_detour_length 60.0
+set eco_detour_ratio  2.0
+set eco_rounds        3
+
+# Extraction
+# Via resistances in ohms, as the kit's estimates give them.
+set via_resistance   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}

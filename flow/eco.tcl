@@ -1,0 +1,184 @@
+# ==============================================================================
+# eco.tcl
+# Last setup and hold repair on the routed design
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_skew.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+set ::clock_tree_built 1
+read_constraints
+hook before_repair
+set block [ord::get_db_block]
+
+# Parasitics
+# Sign-off's extraction is read where it is newer than the routed design,
+# else the routing stage's own. Reading them leaves the wires as they are.
+set spef $::env(FLOW_ROUTED_SPEF)
+if {[info exists ::env(FLOW_SIGNOFF_SPEF)] && [file exists $::env(FLOW_SIGNOFF_SPEF)]
+        && [file mtime $::env(FLOW_SIGNOFF_SPEF)] > [file mtime $::env(FLOW_DB_IN)]} {
+    set spef $::env(FLOW_SIGNOFF_SPEF)
+}
+puts "parasitics from $spef"
+read_spef $spef
+
+puts "==== before the ECO"
+report_scene_slack
+
+# Nothing to fix
+# With setup and hold met at every scene, the routed design passes on
+# unchanged.
+set setup_worst [worst_slack -max]
+set hold_worst [worst_slack -min]
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
+    puts [format "ECO: nothing to fix, worst setup %.1f ps and hold %.1f ps; the routed design passes unchanged" \
+        $setup_worst $hold_worst]
+    file copy -force $::env(FLOW_DB_IN) $::env(FLOW_RESULTS)/6_final.odb
+    file copy -force $::env(FLOW_RESULTS)/launceston.routed.def $::env(FLOW_RESULTS)/launceston.final.def
+    file copy -force $::env(FLOW_RESULTS)/launceston.routed.v $::env(FLOW_RESULTS)/launceston.final.v
+    report_stage_figures "eco"
+    exit
+}
+
+# Net signatures
+# A net's signature holds its pins with their cells' masters and places. A
+# net whose signature changes in the ECO loses its wires and is routed again.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Detoured nets
+# A net on a failing path whose wire runs far beyond the span of its pins
+# went round crowded tracks. It loses its wire, so that the router takes it
+# again among the wires that now stand.
+proc detoured_nets {} {
+    global eco_detour_ratio eco_detour_length
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set length [ord::dbu_to_microns [[$net getWire] getLength]]
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                lassign [$iterm getAvgXY] - x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+            if {$length > $eco_detour_length && $length > $eco_detour_ratio * $span} {
+                dict set found [$net getName] [format "%.1f um over a span of %.1f um" $length $span]
+            }
+        }
+    }
+    return $found
+}
+
+# Rounds
+# Each round reroutes the detoured nets of failing paths, repairs setup and
+# hold only where they fail, routes the touched nets and extracts again.
+# The rounds end once timing is met, or when a round gains nothing.
+source [file join [file dirname [info script]] extract.tcl]
+remove_fillers
+set drc_report $::env(FLOW_REPORTS)/6_eco_drc.rpt
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set before [net_signatures]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # Edits
+    global_route -start_incremental
+    dict for {name length} [detoured_nets] {
+        puts "ECO round $round: rerouting $name, $length"
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    if {[worst_slack -max] < 0.0} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {[worst_slack -min] < 0.0} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+
+    # Only new and resized cells move in legalizing, the rest are locked.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Touched nets
+    set touched 0
+    dict for {name pins} [net_signatures] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
+    }
+    puts "ECO round $round: $touched nets touched"
+    global_route -end_incremental
+
+    # Route
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer $top_layer \
+        -output_drc $drc_report -verbose 1
+    puts "router violations: [count_router_violations $drc_report]"
+    extract_routed_parasitics $::env(FLOW_RESULTS)/launceston.final.spef
+
+    set setup_before $setup_worst
+    set hold_before $hold_worst
+    set setup_worst [worst_slack -max]
+    set hold_worst [worst_slack -min]
+    puts [format "ECO round %d: worst setup %.1f ps, hold %.1f ps" $round $setup_worst $hold_worst]
+    if {($setup_worst >= 0.0 && $hold_worst >= 0.0)
+            || ($setup_worst <= $setup_before && $hold_worst <= $hold_before)} {
+        break
+    }
+}
+
+# Fill and the final views
+check_antennas -report_file $::env(FLOW_REPORTS)/6_eco_antenna.rpt
+filler_placement $filler_cells
+global_connect
+check_placement
+write_db $::env(FLOW_RESULTS)/6_final.odb
+write_def $::env(FLOW_RESULTS)/launceston.final.def
+write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $::env(FLOW_RESULTS)/launceston.final.v
+
+# Reports
+report_stage_figures "eco"
+report_clock_spread
+report_worst_paths

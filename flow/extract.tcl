@@ -1,0 +1,20 @@
+# ==============================================================================
+# extract.tcl
+# Parasitics of the routed design for timing
+# ==============================================================================
+
+# Routed parasitics
+# The kit has one set of extraction rules, which serves every corner. Via
+# resistances are set on the cut layers as the kit's estimates give them,
+# since the rules leave them out.
+proc extract_routed_parasitics {spef} {
+    global platform_dir via_resistance
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $via_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
