@@ -4,8 +4,8 @@
 # ==============================================================================
 #
 # Included by the top Makefile, which gives SYNTH_NETLIST, FUNC_SDC,
-# SHIFT_SDC, THREADS and stamped. Each stage saves its database, and runs again only when the
-# content of its inputs has changed.
+# SHIFT_SDC, THREADS and stamped. Each stage saves its database, and runs
+# again only when the content of its inputs has changed.
 
 include tools/pnr.mk
 
