@@ -132,3 +132,13 @@ give.
      - -
      - 8,474.7
      - 43,331
+   * - First routed sign-off (signoff_routed_1)
+     - e6b8684
+     - GDS, 26 checks pass
+     - -133.0
+     - -144.4
+     - +3.0 at FF
+     - 0
+     - 0
+     - 9,257.0
+     - 43,315
