@@ -18,6 +18,14 @@ SIGNOFF_CONFIG := signoff/launceston.toml
 PLACED_DEF     ?= build/pnr/launceston.placed.def
 PLACED_NETLIST ?= build/pnr/launceston.placed.v
 
+# Last layout of the flow, after routing and the ECO
+FINAL_DB       ?= build/pnr/6_final.odb
+FINAL_DEF      ?= build/pnr/launceston.final.def
+FINAL_GDS      ?= build/pnr/launceston.gds
+FINAL_NETLIST  ?= build/pnr/launceston.final.v
+ROUTER_LOGS    ?= build/pnr/reports/5_route.log build/pnr/reports/6_eco.log
+FINAL_STAGE    ?= gds
+
 .DEFAULT_GOAL := ci
 
 # ------------------------------------------------------------------------------
@@ -64,49 +72,173 @@ place: synth
 	@test -f flow/flow.mk || { echo "place: the flow's make include flow/flow.mk is missing"; exit 1; }
 	$(MAKE) --no-print-directory flow-place
 
+# Routing and the ECO, to the GDS
+layout: synth
+	@test -f flow/flow.mk || { echo "layout: the flow's make include flow/flow.mk is missing"; exit 1; }
+	$(MAKE) --no-print-directory $(FINAL_STAGE)
+
 check-floorplan:
 	@test -f flow/flow.mk || { echo "check-floorplan: the flow's make include flow/flow.mk is missing"; exit 1; }
 	$(MAKE) --no-print-directory flow-check-floorplan
 
-# Equivalence of the last netlist of the flow with the RTL
+# ------------------------------------------------------------------------------
+# Equivalence of the flow's netlists with the RTL
+# ------------------------------------------------------------------------------
 equiv-placed:
 	$(MAKE) --no-print-directory equiv EQUIV_NAME=placed EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
+
+equiv-final:
+	$(MAKE) --no-print-directory equiv EQUIV_NAME=final EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=1
+
+# ------------------------------------------------------------------------------
+# Reports of the routed layout
+# ------------------------------------------------------------------------------
+# One session at SS in functional mode judges the layout and extracts the
+# wires, and three more time the other modes and corners from its SPEF.
+REPORT_DIR := build/ci-reports
+REPORT_SESSIONS := SS_shift FF_func FF_shift
+
+report_environment = REPORT_DEF=$(FINAL_DEF) REPORT_SETTINGS=flow/settings.tcl \
+    REPORT_SPEF=$(REPORT_DIR)/launceston.spef
+
+report-layout:
+	@test -f $(FINAL_DEF) || { echo "report-layout: $(FINAL_DEF) is missing"; exit 1; }
+	rm -rf $(REPORT_DIR)
+	mkdir -p $(REPORT_DIR)
+	$(report_environment) REPORT_LAYOUT=1 REPORT_CORNER=SS REPORT_MODE=func REPORT_SDC=$(FUNC_SDC) \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/flow_reports.tcl \
+	    > $(REPORT_DIR)/SS_func.log 2>&1 || { tail -20 $(REPORT_DIR)/SS_func.log; exit 1; }
+
+report-SS_shift report-FF_func report-FF_shift: report-%: report-layout
+	$(report_environment) REPORT_CORNER=$(word 1,$(subst _, ,$*)) REPORT_MODE=$(word 2,$(subst _, ,$*)) \
+	    REPORT_SDC=constraints/launceston_$(word 2,$(subst _, ,$*)).sdc \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/flow_reports.tcl > $(REPORT_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/$*.log; exit 1; }
+
+check-flow:
+	status=0; $(MAKE) --no-print-directory -j $(THREADS) $(addprefix report-,$(REPORT_SESSIONS)) || status=$$?; \
+	tclsh scripts/check_flow.tcl signoff/pending "$(ROUTER_LOGS)" $(REPORT_DIR)/SS_func.log \
+	    $(addprefix $(REPORT_DIR)/,$(addsuffix .log,$(REPORT_SESSIONS))) && test $$status -eq 0
+
+# The check must fail on reports that each break one rule: a constraint that
+# matches nothing, an unconstrained endpoint, an illegal macro, an unconnected
+# supply pin, an unrouted net, router markers and negative slack, with an
+# empty pending list.
+BAD_REPORT_DIR := build/ci-reports-bad
+
+check-flow-bad:
+	rm -rf $(BAD_REPORT_DIR)
+	mkdir -p $(BAD_REPORT_DIR)
+	: > $(BAD_REPORT_DIR)/pending
+	sed '$$a [INFO DRT-0199]   Number of violations = 3.' $(lastword $(ROUTER_LOGS)) > $(BAD_REPORT_DIR)/router.log
+	sed -e '/^==== constraints func end/i [WARNING STA-0366] port '"'"'in_dat[0]'"'"' not found.' \
+	    -e '/^==== setup checks func end/i Warning: There are 2 unconstrained endpoints.' \
+	    -e 's/^fact illegal_macros .*/fact illegal_macros 1/' \
+	    -e 's/^fact unconnected_supply_pins .*/fact unconnected_supply_pins 4/' \
+	    -e 's/^fact unrouted_nets .*/fact unrouted_nets 1/' \
+	    -e 's/^fact setup_slack_ps func SS .*/fact setup_slack_ps func SS -3.5/' \
+	    $(REPORT_DIR)/SS_func.log > $(BAD_REPORT_DIR)/SS_func.log
+	status=0; tclsh scripts/check_flow.tcl $(BAD_REPORT_DIR)/pending $(BAD_REPORT_DIR)/router.log \
+	    $(BAD_REPORT_DIR)/SS_func.log > $(BAD_REPORT_DIR)/check.log 2>&1 || status=$$?; \
+	grep "^FAIL" $(BAD_REPORT_DIR)/check.log; \
+	test $$status -eq 1 && for item in constraints constrained macros supply unrouted router_drc setup/func/SS; do \
+	    grep -q "^FAIL $$item:" $(BAD_REPORT_DIR)/check.log || { echo "check-flow-bad: $$item passed"; exit 1; }; \
+	done && echo "check-flow-bad: the check failed as it must"
+
+# ------------------------------------------------------------------------------
+# Feed points of the sign-off drop analysis
+# ------------------------------------------------------------------------------
+FEEDS_TOML := signoff/launceston.feeds.toml
+
+feed-points:
+	@test -f $(FINAL_DEF) || { echo "feed-points: $(FINAL_DEF) is missing"; exit 1; }
+	FEED_DEF=$(FINAL_DEF) FEED_SETTINGS=flow/settings.tcl FEED_TOML=$(FEEDS_TOML) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/feed_points.tcl 2>&1 | grep "^feed_points"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each timing view is written in a session of its own corner, from constraints
+# without the driving cells of the inputs.
+VIEWS_DIR := build/views
+
+views_environment = FLOW_THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FINAL_DB)
+
+views:
+	@for file in $(FINAL_DB) $(FINAL_GDS) $(PNR_DIR)/pd_pin_order.csv; do \
+	    test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/launceston_views.sdc
+	$(views_environment) VIEWS_STEP=abstract VIEWS_CORNER=SS \
+	    $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/abstract.log)
+	$(views_environment) VIEWS_STEP=timing VIEWS_CORNER=SS \
+	    $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/timing_SS.log)
+	$(views_environment) VIEWS_STEP=timing VIEWS_CORNER=FF \
+	    $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/timing_FF.log)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/launceston.gds
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	cp $(PNR_DIR)/pd_pin_order.csv $(VIEWS_DIR)/launceston_pd_pin_order.csv
+	ls -l $(VIEWS_DIR)
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # One sign-off runs at a time, each --only run in a folder of its own.
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff-early
 
-signoff: synth place
+# The whole run reads the files that [files] names, the routed layout after
+# the ECO and its GDS.
+signoff-whole:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+signoff-record:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+
+# $(call run_steps,STEPS): every step runs, so that one run shows all that
+# fails, and the last line counts them.
+run_steps = passed=0; failed=0; \
+    for step in $(1); do \
+        echo "=== $$step"; \
+        start=$$(date +%s); \
+        if $(MAKE) --no-print-directory $$step; then \
+            passed=$$((passed + 1)); verdict=passed; \
+        else \
+            failed=$$((failed + 1)); verdict=FAILED; \
+        fi; \
+        echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+    done; \
+    echo "$$passed passed, $$failed failed"; \
+    test $$failed -eq 0
+
+# Own checks of the targets that sign-off does not measure
+-include scripts/checks.mk
+PROJECT_CHECKS ?=
+
+# Everything from the RTL to the GDS, the ECO included, then the whole
+# sign-off run and the project's own checks. Outside CI.
+SIGNOFF_STEPS := synth layout signoff-whole check-floorplan check-flow equiv-final $(PROJECT_CHECKS)
+
+signoff:
+	@$(call run_steps,$(SIGNOFF_STEPS))
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Every step runs, so that one landing shows all that fails.
-CI_STEPS := check-function synth place early equiv-placed check-floorplan
+CI_STEPS := check-function synth layout check-flow check-flow-bad equiv-final early check-floorplan \
+    $(PROJECT_CHECKS)
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); verdict=passed; \
-	    else \
-	        failed=$$((failed + 1)); verdict=FAILED; \
-	    fi; \
-	    echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,$(CI_STEPS))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/signoff-function build/signoff-early
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/signoff-function build/signoff-early \
+	    $(REPORT_DIR) $(BAD_REPORT_DIR) $(VIEWS_DIR)
 
-.PHONY: cases bench synth-timing place check-floorplan equiv-placed check-function early signoff ci clean
+.PHONY: cases bench synth-timing place layout check-floorplan equiv-placed equiv-final report-layout \
+    check-flow check-flow-bad feed-points views check-function early signoff-whole signoff-record \
+    signoff ci clean
