@@ -196,7 +196,7 @@ check pd_polarity {
         }
     }
     verdict pd_polarity [expr {[llength $inverted] == 0}] \
-        [expr {[llength $inverted] == 0 ? "no complete path inverts its bit" : "bits [join [lrange $inverted 0 9] {, }] inverted"}]
+        [expr {[llength $inverted] == 0 ? "no complete path inverts its bit" : "inverted bits [join [lrange $inverted 0 9] {, }]"}]
 }
 
 # Every stage register takes the rising edge of the port clock through

@@ -90,7 +90,8 @@ def plant_netlist(path, output, lefs):
     text = replace_pin(text, statement(text, rows[2][4][0]), "SE", "1'b0")
     notes.append(f"{rows[2][4][0]} without scan enable")
 
-    # Bus bit 7 skips its first stage, bit 9 passes a gate, bit 11 an inverter
+    # Bus bit 7 skips its first stage, bit 9 passes a gate, bit 11 an
+    # inverter, and bit 13 takes a gated clock
     buffer = port_buffer(netlist, "pd_in[7]")
     text = replace_pin(text, statement(text, stage_flop(netlist, "centre_stage", 7)), "D",
                        pin_text(text, statement(text, buffer), "Y"))
@@ -104,6 +105,10 @@ def plant_netlist(path, output, lefs):
     span = statement(text, port_buffer(netlist, "pd_in[11]"))
     text = text[:span[0]] + re.sub(r"^(\n *)BUF\w+", r"\1INVx2_ASAP7_75t_R", text[span[0]:span[1]]) + text[span[1]:]
     notes.append("pd_in[11] inverted")
+    gate = next(name for name, (cell, pins) in netlist.instances.items() if cell.startswith("ICG"))
+    gated = pin_text(text, statement(text, gate), "GCLK")
+    text = replace_pin(text, statement(text, stage_flop(netlist, "centre_stage", 13)), "CLK", gated)
+    notes.append(f"bit 13 of the second stage clocked by {gate}")
 
     with open(output, "w") as copy:
         copy.write(text)
@@ -139,19 +144,22 @@ def plant_def(path, output):
                 return match
         sys.exit(f"plant_faults.py: no net with {pattern}")
 
-    port_net = net_with(r"\( PIN scan_in\[0\] \)")
-    buffer = re.search(r"\( (\S+) A \)", port_net.group(2)).group(1)
-    first_net = net_with(r"\( " + re.escape(buffer) + r" Y \)")
-    first = re.search(r"\( (\S+) SI \)", first_net.group(2)).group(1)
     masters = dict(re.findall(r"\n    - (\S+) (\S+) ", text[slice(*section(text, "COMPONENTS"))]))
-    second_net = net_with(r"\( " + re.escape(first) + r" QN \)")
-    while not re.search(r"\( \S+ SI \)", second_net.group(2)):
-        repeaters = [name for name in re.findall(r"\( (\S+) A \)", second_net.group(2))
-                     if re.match(r"(BUF|INV|HB)", masters.get(name, ""))]
-        if not repeaters:
-            sys.exit("plant_faults.py: no second flop on chain 0")
-        second_net = net_with(r"\( " + re.escape(repeaters[0]) + r" Y \)")
-    second = re.search(r"\( (\S+) SI \)", second_net.group(2)).group(1)
+
+    # From a net through repeaters to the net that has a register's pin
+    def walk(net, pin):
+        while True:
+            for name in re.findall(r"\( (\S+) " + pin + r" \)", net.group(2)):
+                if re.match(r"(S?DFF|SDF)", masters.get(name, "")):
+                    return net, name
+            repeaters = [name for name in re.findall(r"\( (\S+) A \)", net.group(2))
+                         if re.match(r"(BUF|INV|HB)", masters.get(name, ""))]
+            if not repeaters:
+                sys.exit(f"plant_faults.py: no register pin {pin} behind {net.group(1)}")
+            net = net_with(r"\( " + re.escape(repeaters[0]) + r" Y \)")
+
+    first_net, first = walk(net_with(r"\( PIN scan_in\[0\] \)"), "SI")
+    second_net, second = walk(net_with(r"\( " + re.escape(first) + r" QN \)"), "SI")
     edits = sorted([
         (first_net.start(2), first_net.end(2), first_net.group(2).replace(f"( {first} SI )", f"( {second} SI )")),
         (second_net.start(2), second_net.end(2), second_net.group(2).replace(f" ( {second} SI )", "")),
@@ -159,6 +167,19 @@ def plant_def(path, output):
     for begin, finish, body in edits:
         nets = nets[:begin] + body + nets[finish:]
     notes.append(f"{first} off chain 0")
+
+    # The reset port register takes its clock from the port, ahead of the tree
+    bodies = list(re.finditer(r"\n    - (\S+) (.*?) ;(?=\n)", nets, re.S))
+    register = walk(net_with(r"\( PIN rst_n \)"), "D")[1]
+    leaf = net_with(r"\( " + re.escape(register) + r" CLK \)")
+    root = net_with(r"\( PIN pix_clk \)")
+    edits = sorted([
+        (leaf.start(2), leaf.end(2), leaf.group(2).replace(f" ( {register} CLK )", "")),
+        (root.start(2), root.end(2), root.group(2).replace("( PIN pix_clk )", f"( PIN pix_clk ) ( {register} CLK )")),
+    ], reverse=True)
+    for begin, finish, body in edits:
+        nets = nets[:begin] + body + nets[finish:]
+    notes.append(f"{register} clocked from the pix_clk port")
 
     # One scan enable pin is left open
     match = re.search(r" \( \S+ SE \)", nets)
@@ -182,7 +203,8 @@ def plant_def(path, output):
     notes.append("every cell in SLVT")
     text = text[:start] + components + text[end:]
 
-    # Bus pins 5 and 6 of pd_in exchange places, pd_out[0] leaves M6
+    # Bus pins 5 and 6 of pd_in exchange places, pd_out[0] leaves M6 and
+    # pd_out[1] the edge
     start, end = section(text, "PINS")
     pins = text[start:end]
     places = {}
@@ -194,6 +216,9 @@ def plant_def(path, output):
     notes.append("pd_in[5] and pd_in[6] exchange places")
     pins = re.sub(r"(- pd_out\[0\] .*?\+ LAYER )M6", r"\1M4", pins, count=1, flags=re.S)
     notes.append("pd_out[0] on M4")
+    match = re.search(r"- pd_out\[1\] .*?\+ FIXED \( (\d+) (\d+) \)", pins, re.S)
+    pins = pins[:match.start(1)] + str(int(match.group(1)) - 5000) + pins[match.end(1):]
+    notes.append("pd_out[1] 5 um inside the east edge")
     text = text[:start] + pins + text[end:]
 
     with open(output, "w") as copy:
