@@ -1,0 +1,208 @@
+.. =============================================================================
+.. integration.rst  What the top level must provide for launceston
+.. =============================================================================
+
+==================================
+Launceston-RMS Integration Notes
+==================================
+
+1. Block
+========
+
+``launceston`` is a hardened ASAP7 block of 345.06 by 172.53 um with sixteen
+SRAM macros, placed once on the die. Its signals and its clock route on M1 to
+M7, and its supply pins are M7 straps. M8 and M9 over the block are free for
+the top's grid and the top's own wiring. The block is not yet signed off
+(section 8).
+
+The hand-off views are written by ``make views`` into ``build/views`` from the
+routed layout after the ECO. They are listed below.
+
+===================================  ==========================================
+File                                 Content
+===================================  ==========================================
+``launceston.gds``                   Layout, cells as instances of the kit's
+``launceston.lef``                   Abstract with pins, supply straps and
+                                     obstructions
+``launceston_SS.lib``                Timing view at SS, 0.63 V, 100 C
+``launceston_FF.lib``                Timing view at FF
+``launceston.v``                     Scan-inserted netlist, without taps,
+                                     fillers and decaps
+``launceston.spef``                  Parasitics of the routed wires
+``launceston_func.sdc``,             Constraints of the functional and the
+``launceston_shift.sdc``             scan shift mode
+``launceston_pd_pin_order.csv``      Phase-detect pin order (section 5)
+===================================  ==========================================
+
+Each timing view is written in a session of its own corner, from the
+functional constraints without driving cells at the inputs, so that no arc
+carries the driver's delay and the fast view keeps the fast corner's
+clock-to-output. The views time the functional mode, where ``scan_en`` is
+held at 0 and has no arc. The SRAM has a typical view only, so every arc
+through a macro is an estimate.
+
+2. Supply
+=========
+
+The block's supply pins are M7 straps over the full core height, 0.544 um
+wide. The straps of each net repeat every 5.40 um, VDD and VSS half a pitch
+apart, as listed below.
+
+======  =============================  =========================  ============
+Net     First strap centre x (um)      Pitch (um)                 Straps
+======  =============================  =========================  ============
+VSS     1.890                          5.40                       64
+VDD     4.590                          5.40                       63
+======  =============================  =========================  ============
+
+The top must run M8 straps of each net across the block at a pitch of at most
+10.8 um, with a via stack to every M7 strap of the same net that it crosses.
+The block's grid was sized for, and signed off with, the crossings listed
+below. A top grid that is sparser needs the block's grid derived again.
+
+======  ==================================  ==========  ====================
+Net     M8 strap centre y (um)              Pitch (um)  Crossings fed
+======  ==================================  ==========  ====================
+VDD     2.970, then every 10.80 to 164.97   10.80       1,008
+VSS     8.370, then every 10.80 to 170.37   10.80       1,024
+======  ==================================  ==========  ====================
+
+The static drop limit of 2% of the supply on each rail is the block's own
+share, measured from its M7 pins. The drop of the top's grid from the bumps to
+those pins adds to it and belongs to the top-level budget. The block's figures
+at the workload, from the first sign-off run on the routed layout, are listed
+below. Power and drop are estimates, because the macros' power comes from
+their Liberty view and the specified 2 mW each.
+
+===============================  ==========================================
+Figure                           Value
+===============================  ==========================================
+Static drop, worst rail          0.64% (4.49 mV at 0.70 V, TT)
+Share allowed                    2%
+Power at the workload, TT        154.1 mW, of which the SRAMs 101.0 mW and
+                                 the clock 12.0 mW
+===============================  ==========================================
+
+3. Clock
+========
+
+``pix_clk`` enters on M5 at the middle of the north edge, at x = 172.812 um.
+The block's tree reaches its registers at the mean arrival listed below, from
+the clock pin. The top must balance the block's pin against its own
+registers by that latency, because the port budgets of section 4 count from
+the mean arrival at the block's port registers, and the timing views include
+it in every arc.
+
+=======  ======================
+Corner   Mean arrival (ps)
+=======  ======================
+SS       333.0
+TT       249.2
+FF       202.2
+=======  ======================
+
+The registers' arrivals spread by 31.2 ps, and the clock slew at the
+registers is 41.2 ps at TT. The port registers stand within 16.6 ps of their
+mean arrival. At the clock tree stage the SRAM clock pins led the registers'
+mean by 39 to 53 ps at FF, which covers the macros' input hold.
+
+4. Port timing
+==============
+
+The port budgets of the specification hold at the block's side of the
+boundary, from the mean clock arrival at its port registers. Every input is
+taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded by 4 fF.
+The budgets are listed below.
+
+=====================================  ===========  ===========  ===========
+Ports                                  Input delay  Output delay Mode
+=====================================  ===========  ===========  ===========
+``in_valid``, ``in_sof``, ``in_sol``,  300 ps                    func
+``in_data``, ``rst_n``
+``scan_in``                            300 ps                    func
+``out_valid``, ``out_sof``,                         270 ps       func
+``out_sol``, ``out_data``
+``scan_out``                                        270 ps       func
+``pd_in``                              350 ps                    func
+``pd_out``                                          330 ps       func
+Every port                             4.0 ns       4.0 ns       shift
+=====================================  ===========  ===========  ===========
+
+Seen from the pins, with the clock latency of section 3 inside, the views
+give the figures below for the first bit of each group, at the least input
+slew and output load of their tables. A negative setup time means that data
+may arrive after the clock edge at the pin.
+
+=====================  ===============  ===============  ===============
+Pin                    Figure           SS (ps)          FF (ps)
+=====================  ===============  ===============  ===============
+``in_data[0]``         Setup, hold      -104.2, 191.1    -95.4, 146.0
+``rst_n``              Setup, hold      -25.6, 125.8     -65.6, 124.5
+``pd_in[0]``           Setup, hold      -104.7, 190.0    -89.7, 138.6
+``out_data[0]``        Clock to output  458.3            281.8
+``pd_out[0]``          Clock to output  480.7            303.9
+``scan_out[0]``        Clock to output  516.8            306.2
+=====================  ===============  ===============  ===============
+
+The hold times at the pins follow from the block's clock latency. A top that
+clocks its launching registers at the block's mean arrival sees them as the
+block's internal hold of a few picoseconds.
+
+5. Pin order
+============
+
+The phase-detect bus runs on M6. ``pd_in`` is spread over the west edge and
+``pd_out`` over the east edge, bit 0 southmost and the bits ascending to the
+north, 0.512 um apart, with small steps around the M6 supply straps. Bit 0 is
+at y = 0.272 um and bit 319 at y = 172.240 um on both edges, so each bit leaves
+the block at the height at which it enters. The exact position of every bit
+is in ``launceston_pd_pin_order.csv``, one line for each bit with its port,
+edge, layer and position, as written by the flow from the placed pins.
+
+The pixel input, clock, reset and scan pins are on M5 at the middle of the
+north edge, and the Bayer output pins on M5 at the middle of the south edge,
+as given in the Launceston-RMS Physical Design, section 3.
+
+6. Scan
+=======
+
+Every flop is a scan flop in one of sixteen chains, chain i from
+``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high selects shift, at a clock of
+up to 100 MHz, and must be held low in functional mode. Clock gates take
+``scan_en`` as their test enable, so every register shifts in shift mode. The
+kit's scan flops have only an inverted output, so a chain inverts once for
+each flop. The chains, as the scan shift simulation of the routed netlist
+traced them, are listed below.
+
+================================  =========  ===========================
+Chains                            Flops      From scan_in to scan_out
+================================  =========  ===========================
+3, 6, 9, 12, 15                   791 each   Inverted
+0 to 2, 4, 5, 7, 8, 10, 11,       790 each   Not inverted
+13, 14
+================================  =========  ===========================
+
+The 12,645 flops shift out after 791 edges at most. The scan ports stand on
+the north edge with the pixel input and carry its budgets in functional mode.
+
+7. Reset
+========
+
+``rst_n`` is synchronous and active low. It is sampled by a port register
+and timed as a pixel input, with the budget of section 4. It must stay low for
+at least four consecutive samples, and the ports behave in each edge of
+entry and recovery as the Launceston-RMS Interface, section 6, gives. Input is
+accepted again from the second edge after ``rst_n`` is first sampled high.
+The phase-detect bus is not reset and passes data through reset.
+
+8. Status
+=========
+
+The supply and clock figures above are those of the first whole sign-off run
+on the routed layout, recorded in the run record First Sign-off of the Routed
+Block, and the pin figures those of the views of the routed layout that
+followed it. That run left two checks failing, setup at SS by 133 ps on four endpoints and slew
+on 80 pins, so the block is not signed off. Three of the four endpoints are
+``pd_in`` bits into the first bus stage, short by 1 to 7 ps. The views are
+the best routed layout's, and the top must allow for these misses until a
+signed-off layout replaces them.
