@@ -1,5 +1,5 @@
 .. =============================================================================
-.. physical.rst  Floorplan, power grid, scan and placement of launceston
+.. physical.rst  Floorplan, power grid, scan, placement, clock tree and routing
 .. =============================================================================
 
 =====================================
@@ -53,17 +53,17 @@ cells. The first full synthesis, 43,395 cells, gave 8,064 um2 after scan
 insertion with taps, which in that outline starts at 29%. The core is
 therefore derived again from the synthesized area, with the scan enable tree
 of section 5 included, as listed below. The figures are those of the
-current netlist of 43,331 cells, which keeps the same core.
+current netlist of 44,037 cells, which keeps the same core.
 
 ====================================  ===============================
 Item                                  Value
 ====================================  ===============================
-Cells at the start, taps in           8,086.9 um2
+Cells at the start, taps in           8,123.4 um2
 Macros                                44,688.0 um2
 Core for 56%                          44,688 + 8,087 / 0.56 = 59,129 um2
 Core height, sqrt(59,129 / 2)         171.94 um, rounded to 637 rows
 Core                                  343.98 by 171.99 um
-Starting utilization                  55.9%
+Starting utilization                  56.1%
 Die margin                            0.27 um above and below, 0.54 um at each side
 Die (outline)                         345.06 by 172.53 um
 ====================================  ===============================
@@ -84,13 +84,15 @@ macros on M6 (section 2).
 1.2 Keep-outs and taps
 ----------------------
 
-Every macro has a halo of 1.08 um on its long edges and 0.54 um on its short
+Every macro has a halo of 1.62 um on its long edges and 0.54 um on its short
 edges, and the rows are cut back by the same amount, which leaves the M4
-pin escape free. Taps stand every 25 um in a checkerboard, with a tap at each
+pin escape free. The long edges first kept 1.08 um, with which the global
+route ended one M4 track short at six places along the pin edges of raw
+banks 1 and 4. Taps stand every 25 um in a checkerboard, with a tap at each
 end of every row piece. After the stock rule has run, every row piece is
 walked, and taps are added wherever a stretch lies farther than the kit's
 30 um from the nearest tap of its row. On this floorplan the end taps already
-cover the 7.8 um rows of the vertical channels, so none are added.
+cover the rows of the vertical channels, so none are added.
 
 1.3 Phase-detect stages
 -----------------------
@@ -125,12 +127,12 @@ are listed below.
 =================  =========  ======================================  =======  ======
 Region             Area um2   Contents at the start                   Start    Placed
 =================  =========  ======================================  =======  ======
-Centre column      6,532      Chroma lanes, most of the window        67.0%    70.7%
+Centre column      6,532      Chroma lanes, most of the window        69.2%    76.2%
                               register file, guide lanes, input and
                               output stages, bus stage 2
-Middle channel     1,212      Window register file, line-buffer       38.6%    43.1%
+Middle channel     1,212      Window register file, line-buffer       44.1%    46.9%
                               write staging, guide window
-Vertical channels  6,721      Read capture and selection, bus         47.7%    52.5%
+Vertical channels  6,721      Read capture and selection, bus         45.1%    48.1%
                               stages 1 and 3, and beside the centre
                               the overflow of the guide pass and the
                               window register file
@@ -141,8 +143,8 @@ almost all on M6, the only E-W layer over the macros. About 320 of them are
 the phase-detect bus and most of the rest are line-buffer read and write
 data. Against these stand about 2,690 M6 tracks over the full height, less
 13% for the M6 straps, so the worst cut fills about 80% of M6. The trial
-global route after placement ends without overflow, with M6 at 49% and M3 at
-56% of their capacity over the die. The tightest spot is the east pin edge of
+global route after placement ends without overflow, with M6 at 51% and M3 at
+61% of their capacity over the die. The tightest spot is the east pin edge of
 raw banks 1 and 5, at x = 107 to 109 um, where pin escape and the cut
 meet.
 
@@ -286,20 +288,64 @@ Clock gates                     85, test enable on ``scan_en``
 The tie cells and buffers that drove the scan outputs low in the synthesized
 netlist are removed when each chain's last flop takes its output port.
 
-6. Clock plan
+6. Clock tree
 =============
 
-The root is the ``pix_clk`` pin at the middle of the north edge. The trunk runs
-down the centre column to the middle channel and then west and east along it
-to the four vertical channels and the edge stages of the phase-detect bus.
-Clock wires run on M5 to M7, with a non-default rule on the trunk. The clock
-pins of the SRAM macros hang on the register tree ahead of the capture flops
-in their channels, so that the clock covers the macros' input hold rather
-than buffers. Phase-detect stages 1 and 3, the ``rst_n`` register and the pixel
-port registers are balanced within 30 ps of their mean arrival, with stage 2
-inside the 60 ps spread of the specification. At this outline the middle
-channel offers about nine rows for the trunk's buffers beside the macros'
-clock pins. The tree is built in the clock stage, which follows placement.
+The root is the ``pix_clk`` pin at the middle of the north edge. The tree
+builder is given the registers and clock gates as sinks, LVT buffers from
+BUFx4 to BUFx24, a root buffer of BUFx24 and a skew bound of 25 ps, so that
+the tree is not spent on data paths. Its first buffer stands in the centre
+column below the pin, and its first two branches run west and east along
+the middle channel to buffers beside the vertical channels. The nets of
+these three levels form the trunk, which takes a rule of twice the spacing
+on M5 to M7. A rule of twice the width as well is of no use on this kit,
+since its cuts would have to be as wide, and the router writes such wires as
+tapers. Clock wires are estimated on M5, and every clock net that reaches no
+register routes on M5 to M7.
+
+The SRAM clock pins are taken off the clock before the tree is built and
+hung on it afterwards. Each pin takes a BUFx4 beside it, fed from the
+ungated tree net within 30 um whose arrival lets the pin lead the mean
+register arrival by 45 ps at the fast corner. The buffer's delay is first
+taken as 30 ps, and the tap is chosen again once the delay is measured.
+The macros' input hold of 50 ps is then covered by the clock. Behind the
+tree the constraints are read again, so that the port budgets count from the
+mean arrival, and setup and hold are repaired with both corners and both
+modes loaded. The figures of the clock tree stage are listed below.
+
+================================  =============================================
+Result                            Value
+================================  =============================================
+Clock buffers                     1,069 in the tree, 16 SRAM taps
+Tree depth                        8 to 11 buffers
+Latency at SS, tree builder       347 to 369 ps, skew 21 ps
+SRAM clock lead over the mean     44 to 98 ps at FF, 64 to 157 ps at SS
+Worst setup slack, SS             +24.9 ps, with a margin of 10 ps aimed at
+Worst hold slack, FF and SS       +10.0 ps and +13.2 ps
+Hold buffers                      4,340, most on scan paths
+================================  =============================================
+
+After routing, the spread of clock arrival at the bus and port registers is
+measured on extracted wires at every corner, each register's arrival taken
+midway between its early and late edge. The figures of the final layout are
+listed below. Stages 1 and 3, the ``rst_n`` register and the pixel port
+registers stand within 19.7 ps of their own mean and within 24 ps of the mean
+of all registers, and all bus and port registers within a spread of 41 ps,
+against the specification's limits of 30 ps and 60 ps.
+
+=====================================  =========  ==========  ==========
+Set of registers                       Corner     Spread      From mean
+=====================================  =========  ==========  ==========
+Stages 1 and 3, pixel ports            SS         36.8 ps     19.4 ps
+Stages 1 and 3, pixel ports            FF         37.2 ps     19.7 ps
+All bus stages and ports, scan too     SS         41.0 ps     22.5 ps
+All bus stages and ports, scan too     FF         40.1 ps     22.4 ps
+=====================================  =========  ==========  ==========
+
+Routing widens the spread that the tree builder left: on placement
+estimates stages 1 and 3 stood within 8 ps of each other, and after routing
+stage 3 arrives 28 ps after stage 1 at SS. Shift mode has the same tree and
+the same figures.
 
 7. Placement
 ============
@@ -315,18 +361,20 @@ listed below.
 ================================  =============================================
 Result                            Value
 ================================  =============================================
-Worst setup slack                 +13.0 ps, timed afresh from the saved database
+Worst setup slack                 +10.9 ps, timed afresh from the saved database
 Total negative slack              0 ps
-Cells after synthesis             43,331, with 12,645 flops and 16 macros
-Cells after scan insertion        50,599: less the 16 buffers that drove the
-                                  scan outputs low, plus 601 scan enable
+Cells after synthesis             44,037, with 12,645 flops and 16 macros
+Cells after scan insertion        51,278: less the 16 buffers that drove the
+                                  scan outputs low, plus 574 scan enable
                                   buffers and 6,683 taps
-Logic cells after repair          52,020 (58,719 with taps and macros)
-Buffers added by placement        758 at the ports, 852 for slew and load,
-                                  791 for setup (1,909 taken out)
-SLVT share                        6.8% of logic cells
-Trial global route                No overflow, M6 49%, M3 56%
-Run time on six threads           Floorplan 2 s, scan 4 s, placement 29 s
+Logic cells after repair          54,003 (60,702 with taps and macros)
+Buffers added by placement        718 at the ports, 1,325 for slew and load
+                                  and 639 behind tie cells, 560 for setup
+                                  (1,333 taken out)
+SLVT share                        7.1% of logic cells
+Trial global route                No overflow, M6 51%, M3 61%
+Run time on four threads          Floorplan 0.2 s, scan 3 s, placement 25 s
+                                  of tool time
 ================================  =============================================
 
 A run at the fixed thread count repeats exactly. The worst path of each class
@@ -354,7 +402,80 @@ Address to SRAM                         +120 ps   Bank address register to macro
 Clock gate enables                      +339 ps   Guide window valid to lane gate
 ======================================  ========  ======================================
 
-8. Flow
+8. Routing
+==========
+
+Signals route on M2 to M7, with M1 only for pin access, and M8 and M9 are
+left to the top's grid. The global route must end without overflow before
+detailed routing starts. It repairs setup at SS and hold at both corners on
+its own wires and routes the edits again. The detailed route is followed by
+the antenna check and by filler cells in every gap of the rows, taps kept.
+The kit has no antenna rules, and the check finds nothing.
+
+The ECO stage then reads the extracted wires of the routed design, or
+sign-off's own extraction where that is newer. With setup and hold met it
+passes the design on unchanged. Otherwise it works in rounds. A net on a
+failing path whose wire is over 60 um and over twice the span of its pins
+loses its wire and is routed again, setup and hold are repaired only where
+they fail, every net whose pins changed or moved loses its wire, and the
+touched nets are routed and extracted again. On the final layout one round
+mended hold at two endpoints that missed by 0.2 ps at FF. On the routed
+layout of the previous netlist two read-B nets of raw bank 2 had run 248 and
+206 um around crowded M6 tracks over raw banks 1 and 2, for a span of 79 and
+75 um, and missed setup by 162 ps. Rerouted, one took 98 um, and a second
+round closed the path. The figures of each stage are listed below.
+
+=====================  ========  ========  ========  ========  ========  =========
+Stage                  Setup SS  TNS SS    Hold FF   Hold SS   Overflow  Router DRC
+=====================  ========  ========  ========  ========  ========  =========
+Placement              +10.9     0                                0
+Clock tree             +24.9     0         +10.0     +13.2
+Global route           +5.4      0         +9.7      +10.0     0
+Detailed route         +16.4     0         -0.2      +7.3                0
+ECO                    +13.2     0         +6.8      +8.5                0
+=====================  ========  ========  ========  ========  ========  =========
+
+Slacks are in ps. From the clock tree on they are timed in the functional
+and the shift mode, and shift meets setup by over 5.6 ns with the same hold
+as the functional mode. Placement and the clock tree time estimated wires,
+the global route its own routes, and the last two stages extracted wires.
+The cells of the final layout are listed below.
+
+================================  =============================================
+Item                              Value
+================================  =============================================
+Logic cells                       61,953, taps, fillers and macros left out
+Buffers                           13,117, of them 1,085 in the clock tree and
+                                  886 in the ``scan_en`` tree
+Hold buffers                      about 7,000 over all stages
+SLVT share                        18.0% of logic cells
+Standard-cell area                9,469 um2, 65.4% of the core less the macros
+Wire                              1.19 m, most on M6 (412 mm) and M5 (240 mm)
+Run time on eight threads         Clock tree 24 s, global route 39 s, detailed
+                                  route and fill 192 s, ECO 82 s
+================================  =============================================
+
+The worst path of each class on the final layout is listed below. Setup is
+timed at SS and hold at FF.
+
+======================================  ========  ========  ===================================
+Class                                   Setup     Hold      Worst setup endpoint
+======================================  ========  ========  ===================================
+Phase-detect input to stage 1           +13.2 ps  +6.8 ps   ``west_stage``
+Register to output                      +26.5 ps  +25.4 ps  ``pd_out``
+SRAM read to capture                    +236 ps   +66.6 ps  Raw bank 4 capture
+Register to SRAM input                  +19.7 ps  +25.3 ps  Raw bank 7 write data
+Clock gate enables                      +53.9 ps  +64.7 ps  Guide read-B gate
+Register to register                    +17.0 ps  +7.6 ps   Chroma lane product
+======================================  ========  ========  ===================================
+
+The figures were made by the flow at the commit named
+"Name the whole layout flow in the banner of its make include", with the
+RTL as of "Give the window register file a table of reachable read sites".
+A run at the fixed thread counts repeats them exactly. All timing in this
+section rests on the SRAM's typical view, derated by 10%, and is an estimate.
+
+9. Flow
 =======
 
 The flow is a Tcl library in OpenROAD's commands, driven by make. Each stage
@@ -368,10 +489,17 @@ Target                     Result
                            and the pin order
 ``place``                  Scan flops, first placement and chains, then placement,
                            repair, the placed layout and netlist, and the reports
+``cts``                    Clock tree, SRAM clock taps and repair at both corners
+``global-route``           Global route and repair on its wires
+``route``                  Detailed route, antenna check, fill, the routed layout,
+                           netlist and parasitics
+``eco``                    Rounds of repair on extracted wires, the final layout
+                           and netlist
+``gds``                    The GDS of the final layout
 ``check-floorplan``        The placed layout and the flow's settings against the
                            targets above, PASS or FAIL for each item
 ``check-floorplan-bad``    The same check on a broken layout and settings, which
                            must fail
 ``ir-estimate``            The grid analysis of section 4.1
-``layout-image``           The picture of the placed block for the documents
+``layout-image``           The picture of the routed block for the documents
 =========================  ========================================================
