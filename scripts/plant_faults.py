@@ -146,17 +146,18 @@ def plant_def(path, output):
 
     masters = dict(re.findall(r"\n    - (\S+) (\S+) ", text[slice(*section(text, "COMPONENTS"))]))
 
-    # From a net through repeaters to the net that has a register's pin
+    # From a net through repeaters to the nearest net that has a register's pin
     def walk(net, pin):
-        while True:
+        pending = [net]
+        while pending:
+            net = pending.pop(0)
             for name in re.findall(r"\( (\S+) " + pin + r" \)", net.group(2)):
                 if re.match(r"(S?DFF|SDF)", masters.get(name, "")):
                     return net, name
-            repeaters = [name for name in re.findall(r"\( (\S+) A \)", net.group(2))
-                         if re.match(r"(BUF|INV|HB)", masters.get(name, ""))]
-            if not repeaters:
-                sys.exit(f"plant_faults.py: no register pin {pin} behind {net.group(1)}")
-            net = net_with(r"\( " + re.escape(repeaters[0]) + r" Y \)")
+            for name in re.findall(r"\( (\S+) A \)", net.group(2)):
+                if re.match(r"(BUF|INV|HB)", masters.get(name, "")):
+                    pending.append(net_with(r"\( " + re.escape(name) + r" Y \)"))
+        sys.exit(f"plant_faults.py: no register pin {pin} behind the net")
 
     first_net, first = walk(net_with(r"\( PIN scan_in\[0\] \)"), "SI")
     second_net, second = walk(net_with(r"\( " + re.escape(first) + r" QN \)"), "SI")

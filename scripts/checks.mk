@@ -1,0 +1,141 @@
+# ==============================================================================
+# checks.mk
+# Own checks of the targets that sign-off does not measure
+# ==============================================================================
+#
+# Included by the top Makefile, which gives FLOW_HOME and OPENROAD. Each check
+# takes the newest layout stage unless CHECKS_DEF, CHECKS_NETLIST or
+# CHECKS_SPEF name another.
+
+CHECKS_DIR     := build/checks
+CHECKS_PNR_DIR ?= build/pnr
+OPENROAD       ?= openroad
+KIT_LEF_DIR     = $(FLOW_HOME)/platforms/asap7/lef
+CHECKS_LEFS     = $(foreach flavour,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                  $(KIT_LEF_DIR)/fakeram7_256x256.lef
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+# $(call newest_stage,SUFFIX): the file of the latest stage that exists, the
+# final layout first, then the routed, the clock tree and the placed one.
+newest_stage = $(firstword $(foreach stage,final rout cts place, \
+    $(shell ls -t $(CHECKS_PNR_DIR)/*$(stage)*.$(1) 2> /dev/null | head -n 1)))
+
+CHECKS_DEF     ?= $(call newest_stage,def)
+CHECKS_NETLIST ?= $(call newest_stage,v)
+
+# The SPEF beside the DEF, of the same stage, else estimates. The flow
+# writes the SPEF just before the DEF, so one written more than five minutes
+# earlier belongs to an older run.
+CHECKS_SPEF ?= $(shell spef=$(basename $(CHECKS_DEF)).spef; \
+    test -f $$spef && test $$(( $$(stat -c %Y $(CHECKS_DEF)) - $$(stat -c %Y $$spef) )) -le 300 && echo $$spef)
+
+openroad_check = $(OPENROAD) -no_init -no_splash -threads 2 -exit
+
+# $(call judged,NAME,COMMAND): runs a check into its log, then lets the
+# pending list keep failed items open.
+judged = mkdir -p $(CHECKS_DIR); \
+    status=0; $(2) > $(CHECKS_DIR)/$(1).log 2>&1 || status=$$?; \
+    grep -v '^\[\(INFO\|WARNING\)' $(CHECKS_DIR)/$(1).log; \
+    scripts/open_items.sh $(1) $(CHECKS_DIR)/$(1).log $$status
+
+# $(call failed_as_planned,NAME,LOG,STATUS,ITEMS): a bad input must fail with
+# exit 1 and report every item named.
+failed_as_planned = grep -v '^\[\(INFO\|WARNING\)' $(2) | grep -E '^(FAIL|design|layout|netlist)'; \
+    test $(3) -eq 1 || { echo "$(1): exit $(3), expected 1"; exit 1; }; \
+    for item in $(4); do \
+        grep -q "^FAIL $$item:" $(2) || { echo "$(1): no FAIL $$item"; exit 1; }; \
+    done; \
+    echo "$(1): the check failed as it must"
+
+# ------------------------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------------------------
+check-chains:
+	@$(call judged,check_chains,CHECK_DEF=$(CHECKS_DEF) $(openroad_check) scripts/check_chains.tcl)
+
+check-pd:
+	@$(call judged,check_pd,CHECK_DEF=$(CHECKS_DEF) CHECK_NETLIST=$(CHECKS_NETLIST) \
+	    $(openroad_check) scripts/check_pd.tcl)
+
+check-vt:
+	@$(call judged,check_vt,CHECK_DEF=$(CHECKS_DEF) $(openroad_check) scripts/check_vt.tcl)
+
+check-skew:
+	@$(call judged,check_skew,CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) \
+	    $(openroad_check) scripts/check_skew.tcl)
+
+# ------------------------------------------------------------------------------
+# Netlist simulations
+# ------------------------------------------------------------------------------
+check-scan-shift:
+	@$(call judged,scan_shift,scripts/scan_shift.sh $(CHECKS_NETLIST) $(CHECKS_DIR)/scan_shift/design)
+
+check-reset-x:
+	@$(call judged,reset_netlist,scripts/reset_netlist.sh $(CHECKS_NETLIST) $(CHECKS_DIR)/reset_x/design)
+
+CHECK_STEPS := check-chains check-pd check-vt check-skew check-scan-shift check-reset-x
+
+checks:
+	@$(call run_steps,$(CHECK_STEPS))
+
+PROJECT_CHECKS := $(CHECK_STEPS)
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+# plant_faults.py copies the newest layout and netlist with the faults that
+# each check must report. The skew check times the copy at SS alone, from
+# estimates, because the copy's clock net no longer matches the SPEF.
+FAULTS_DIR := $(CHECKS_DIR)/faults
+
+checks-faults:
+	@test -f "$(CHECKS_DEF)" && test -f "$(CHECKS_NETLIST)" \
+	    || { echo "checks-faults: no layout or netlist in $(CHECKS_PNR_DIR)"; exit 1; }
+	python3 scripts/plant_faults.py $(CHECKS_DEF) $(CHECKS_NETLIST) $(FAULTS_DIR) $(CHECKS_LEFS)
+
+check-chains-bad: checks-faults
+	@status=0; CHECK_DEF=$(FAULTS_DIR)/launceston.def $(openroad_check) scripts/check_chains.tcl \
+	    > $(FAULTS_DIR)/check_chains.log 2>&1 || status=$$?; \
+	$(call failed_as_planned,check-chains-bad,$(FAULTS_DIR)/check_chains.log,$$status, \
+	    chain_ports chain_balance chain_membership scan_enable chain_order)
+
+check-pd-bad: checks-faults
+	@status=0; CHECK_DEF=$(FAULTS_DIR)/launceston.def CHECK_NETLIST=$(FAULTS_DIR)/launceston.v \
+	    $(openroad_check) scripts/check_pd.tcl > $(FAULTS_DIR)/check_pd.log 2>&1 || status=$$?; \
+	$(call failed_as_planned,check-pd-bad,$(FAULTS_DIR)/check_pd.log,$$status, \
+	    pd_pin_edges pd_pin_layer pd_pin_order pd_latency pd_polarity pd_clock)
+
+check-vt-bad: checks-faults
+	@status=0; CHECK_DEF=$(FAULTS_DIR)/launceston.def $(openroad_check) scripts/check_vt.tcl \
+	    > $(FAULTS_DIR)/check_vt.log 2>&1 || status=$$?; \
+	$(call failed_as_planned,check-vt-bad,$(FAULTS_DIR)/check_vt.log,$$status, \
+	    slvt_share_logic slvt_share_every)
+
+check-skew-bad: checks-faults
+	@status=0; CHECK_DEF=$(FAULTS_DIR)/launceston.def CHECK_CORNERS=SS $(openroad_check) scripts/check_skew.tcl \
+	    > $(FAULTS_DIR)/check_skew.log 2>&1 || status=$$?; \
+	$(call failed_as_planned,check-skew-bad,$(FAULTS_DIR)/check_skew.log,$$status, \
+	    clock_tree_SS spread_late_SS mean_late_SS spread_early_SS mean_early_SS)
+
+check-scan-shift-bad: checks-faults
+	@status=0; scripts/scan_shift.sh $(FAULTS_DIR)/launceston.v $(CHECKS_DIR)/scan_shift/faults \
+	    > $(FAULTS_DIR)/scan_shift.log 2>&1 || status=$$?; \
+	$(call failed_as_planned,check-scan-shift-bad,$(FAULTS_DIR)/scan_shift.log,$$status, \
+	    "chain 0" "chain 1" "chain 2" "flop count" balance)
+
+# The reset bench released at once leaves every control output unknown.
+check-reset-x-bad:
+	@mkdir -p $(FAULTS_DIR); status=0; scripts/reset_netlist.sh $(CHECKS_NETLIST) $(CHECKS_DIR)/reset_x/faults \
+	    +reset_cycles=0 > $(FAULTS_DIR)/reset_netlist.log 2>&1 || status=$$?; \
+	$(call failed_as_planned,check-reset-x-bad,$(FAULTS_DIR)/reset_netlist.log,$$status, \
+	    out_valid out_sof out_sol)
+
+CHECK_BAD_STEPS := $(addsuffix -bad,$(CHECK_STEPS))
+
+checks-bad:
+	@$(call run_steps,$(CHECK_BAD_STEPS))
+
+.PHONY: check-chains check-pd check-vt check-skew check-scan-shift check-reset-x checks checks-faults \
+    $(CHECK_BAD_STEPS) checks-bad
