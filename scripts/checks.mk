@@ -80,7 +80,8 @@ CHECK_STEPS := check-chains check-pd check-vt check-skew check-scan-shift check-
 checks:
 	@$(call run_steps,$(CHECK_STEPS))
 
-PROJECT_CHECKS := $(CHECK_STEPS)
+# The steps that make signoff and CI may take as PROJECT_CHECKS
+OWN_CHECKS := $(CHECK_STEPS)
 
 # ------------------------------------------------------------------------------
 # Bad inputs
