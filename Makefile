@@ -217,7 +217,7 @@ run_steps = passed=0; failed=0; \
 
 # Own checks of the targets that sign-off does not measure
 -include scripts/checks.mk
-PROJECT_CHECKS ?=
+PROJECT_CHECKS := $(OWN_CHECKS)
 
 # Everything from the RTL to the GDS, the ECO included, then the whole
 # sign-off run and the project's own checks. Outside CI.
