@@ -132,6 +132,16 @@ give.
      - -
      - 8,474.7
      - 43,331
+   * - Routed flow, first pass (signoff_routed_1)
+     - 453590c
+     - GDS, the flow's own timing
+     - -162.3
+     - -207.7
+     - +8.5 at FF
+     - 0
+     - 0
+     - 9,257.0
+     - 43,331
    * - First routed sign-off (signoff_routed_1)
      - e6b8684
      - GDS, 26 checks pass
@@ -142,3 +152,23 @@ give.
      - 0
      - 9,257.0
      - 43,315
+   * - CI on a fresh clone (ci_fresh_clone)
+     - 489f630
+     - GDS and checks, 934 s
+     - -8.0 by the CI check
+     - -
+     - +7.5 at FF
+     - 0
+     - 0
+     - 9,469.0
+     - 44,021
+   * - Recorded routed sign-off (signoff_routed_2)
+     - 489f630
+     - GDS, 26 checks pass
+     - -4.6
+     - -6.1
+     - +5.6 at FF
+     - 0
+     - 0
+     - 9,469.0
+     - 44,021
