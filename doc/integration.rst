@@ -70,17 +70,17 @@ VSS     8.370, then every 10.80 to 170.37   10.80       1,024
 The static drop limit of 2% of the supply on each rail is the block's own
 share, measured from its M7 pins. The drop of the top's grid from the bumps to
 those pins adds to it and belongs to the top-level budget. The block's figures
-at the workload, from the first sign-off run on the routed layout, are listed
-below. Power and drop are estimates, because the macros' power comes from
+at the workload, from the recorded sign-off run on the routed layout, are
+listed below. Power and drop are estimates, because the macros' power comes from
 their Liberty view and the specified 2 mW each.
 
 ===============================  ==========================================
 Figure                           Value
 ===============================  ==========================================
-Static drop, worst rail          0.64% (4.49 mV at 0.70 V, TT)
+Static drop, worst rail          0.53% (3.73 mV at 0.70 V, TT)
 Share allowed                    2%
-Power at the workload, TT        154.1 mW, of which the SRAMs 101.0 mW and
-                                 the clock 12.0 mW
+Power at the workload, TT        159.5 mW, of which the SRAMs 101.0 mW and
+                                 the clock 13.7 mW
 ===============================  ==========================================
 
 3. Clock
@@ -96,13 +96,13 @@ it in every arc.
 =======  ======================
 Corner   Mean arrival (ps)
 =======  ======================
-SS       333.0
-TT       249.2
-FF       202.2
+SS       364.3
+TT       274.1
+FF       223.8
 =======  ======================
 
-The registers' arrivals spread by 31.2 ps, and the clock slew at the
-registers is 41.2 ps at TT. The port registers stand within 16.6 ps of their
+The registers' arrivals spread by 59.2 ps, and the clock slew at the
+registers is 37.4 ps at TT. The port registers stand within 26.2 ps of their
 mean arrival. At the clock tree stage the SRAM clock pins led the registers'
 mean by 39 to 53 ps at FF, which covers the macros' input hold.
 
@@ -198,11 +198,12 @@ The phase-detect bus is not reset and passes data through reset.
 8. Status
 =========
 
-The supply and clock figures above are those of the first whole sign-off run
-on the routed layout, recorded in the run record First Sign-off of the Routed
-Block, and the pin figures those of the views of the routed layout that
-followed it. That run left two checks failing, setup at SS by 133 ps on four endpoints and slew
-on 80 pins, so the block is not signed off. Three of the four endpoints are
-``pd_in`` bits into the first bus stage, short by 1 to 7 ps. The views are
-the best routed layout's, and the top must allow for these misses until a
-signed-off layout replaces them.
+The supply and clock figures above are those of the recorded sign-off run on
+the routed layout, and the pin figures those of the views of the same layout,
+as the run record Recorded Sign-off of the Routed Block gives them. That run
+left two checks failing, so the block is not signed off. Setup at SS misses by
+4.6 ps on three port paths, ``pd_in[53]``, ``rst_n`` and ``pd_in[226]`` into
+their first register, and 252 pins break the slew limit of 320 ps at SS, 242
+of them on the scan enable tree. The views are those of this best routed
+layout, and the top must allow for these misses until a signed-off layout
+replaces them.
