@@ -172,3 +172,13 @@ give.
      - 0
      - 9,469.0
      - 44,021
+   * - CI with the own checks (ci_fresh_clone)
+     - 7783580
+     - GDS and checks, 1305 s
+     - -8.0 by the CI check
+     - -
+     - +7.5 at FF
+     - 0
+     - 0
+     - 9,469.0
+     - 44,021

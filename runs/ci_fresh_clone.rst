@@ -94,9 +94,35 @@ check failed on the missing slack as well.
    FAIL setup: no report gives setup slack
    check-flow: 5 items failed
 
-4. Not checked
+4. With the project's own checks
+================================
+
+Once the project's own checks joined CI, a second fresh clone, of commit
+7783580, ran ``.ci/run`` the same way, now with a copy of the shared folder
+beside it, so that sign-off's lock check ran too. The added steps and the
+whole run are listed below.
+
+=======================  =======  =============================================
+Step                     Time     What it judges
+=======================  =======  =============================================
+``check-chains``         9 s      Chains port to port, balance, hops
+``check-pd``             6 s      Bus pins, order and three stages a bit
+``check-vt``             5 s      SLVT share, 18.0% of logic cells
+``check-skew``           152 s    Bus and port registers at every corner
+``check-scan-shift``     222 s    Shift through all sixteen chains, model
+                                  built afresh
+``check-reset-x``        1 s      Four-state reset of the final netlist
+Whole run                1305 s   14 passed, 0 failed
+=======================  =======  =============================================
+
+The earlier steps took the same time within a few seconds, the layout 472 s.
+Two items of the own checks failed and stay open, because the pending list
+names them with their figures: 38 chain hops over the bound, and
+``scan_out`` unknown after reset.
+
+5. Not checked
 ==============
 
-The clone had no shared folder beside it, so sign-off's lock check was not
-applicable there, where CI has one. The project's own checks of skew,
-thresholds, the bus, the chains and the scan shift were not yet part of CI.
+The first clone had no shared folder beside it, so sign-off's lock check was
+not applicable there. Both clones ran on four cores, so CI on the whole
+machine takes less.
