@@ -573,3 +573,13 @@ slots of the last row. With P = 2,160 this is 8,672 edges, or 5.78 us at
 1.5 GHz. A frame start that passes the guard earlier abandons the flush, and the
 last output rows of the frame are lost. A frame start that fails the guard is
 dropped.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 61ce0b1, whose files under ``rtl/`` are the ones
+synthesized, placed and routed for the recorded sign-off run. The outline is
+fixed with it. The core is 343.98 by 171.99 um and the die 345.06 by
+172.53 um (59,533 um2), exactly twice as wide as tall, derived at 56% starting
+utilization in the Launceston-RMS Physical Design, section 1.1. After the
+freeze an RTL change needs a reason from a report, a review or a failing test.

@@ -61,7 +61,8 @@ Open, each in `signoff/pending`:
   region in the middle channel shrank to 4 um (review finding 11 in
   `doc/design_review.rst`).
 
-The RTL is not frozen yet.
+The RTL is frozen at commit 61ce0b1, with the outline of 345.06 by 172.53 um
+(specification, section 11).
 
 ## Use
 
