@@ -35,7 +35,7 @@ floorplan-run:
 # ------------------------------------------------------------------------------
 # Scan flops, first placement and chains
 # ------------------------------------------------------------------------------
-SCAN_INPUTS = $(PNR_DIR)/1_floorplan.sha256 $(FLOW_COMMON) flow/scan.tcl flow/regions.tcl
+SCAN_INPUTS = $(PNR_DIR)/1_floorplan.sha256 $(FLOW_COMMON) flow/scan.tcl flow/regions.tcl flow/chains.tcl
 
 flow-scan: floorplan
 	@$(call stamped,$(PNR_DIR)/2_scan.sha256,$(SCAN_INPUTS),$(PNR_DIR)/2_scan.odb,$(MAKE) --no-print-directory scan-run)
@@ -47,7 +47,7 @@ scan-run:
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-PLACE_INPUTS = $(PNR_DIR)/2_scan.sha256 $(FLOW_COMMON) flow/place.tcl flow/regions.tcl
+PLACE_INPUTS = $(PNR_DIR)/2_scan.sha256 $(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/chains.tcl
 
 flow-place: flow-scan
 	@$(call stamped,$(PNR_DIR)/3_place.sha256,$(PLACE_INPUTS),$(PNR_DIR)/3_place.odb,$(MAKE) --no-print-directory place-run)

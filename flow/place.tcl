@@ -5,10 +5,22 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] chains.tcl]
 set block [ord::get_db_block]
 
 # Global placement
 global_placement -timing_driven -density $placement_density
+detailed_placement
+
+# Chains and scan enable tree again
+# Placement for timing moves the flops away from the places that the scan
+# stage stitched them by. Once they are legal, the chains are stitched again
+# and the scan enable tree is built anew on their places; later repair
+# moves a flop by a few sites at most.
+stitch_chains $scan_chain_count
+remove_scan_enable_tree
+build_scan_enable_tree
+detailed_placement
 
 # Ports and electrical repair
 estimate_parasitics -placement

@@ -69,6 +69,12 @@ set estimate_activity 0.2
 set scan_chain_count 16
 set scan_enable_tile 6.0
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+# A leaf drives at most 16 pins of its tile, so that its net stays short
+# once routed.
+set scan_enable_leaf_loads 16
+# The chain ends are registers that reset clears, but for the packet
+# decoder's, whose payload count loads from the packet words.
+set chain_end_exceptions {decoder.*}
 
 # Placement
 set placement_density 0.62
