@@ -14,13 +14,14 @@ set block [ord::get_db_block]
 # Parasitics
 # Sign-off's extraction is read where it is newer than the routed design,
 # else the routing stage's own. Reading them leaves the wires as they are.
+source [file join [file dirname [info script]] extract.tcl]
 set spef $::env(FLOW_ROUTED_SPEF)
 if {[info exists ::env(FLOW_SIGNOFF_SPEF)] && [file exists $::env(FLOW_SIGNOFF_SPEF)]
         && [file mtime $::env(FLOW_SIGNOFF_SPEF)] > [file mtime $::env(FLOW_DB_IN)]} {
     set spef $::env(FLOW_SIGNOFF_SPEF)
 }
 puts "parasitics from $spef"
-read_spef $spef
+time_with_parasitics $spef
 
 puts "==== before the ECO"
 report_scene_slack
@@ -30,7 +31,7 @@ report_scene_slack
 # unchanged.
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
+if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin} {
     puts [format "ECO: nothing to fix, worst setup %.1f ps and hold %.1f ps; the routed design passes unchanged" \
         $setup_worst $hold_worst]
     file copy -force $::env(FLOW_DB_IN) $::env(FLOW_RESULTS)/6_final.odb
@@ -65,10 +66,10 @@ proc net_signatures {} {
 # went round crowded tracks. It loses its wire, so that the router takes it
 # again among the wires that now stand.
 proc detoured_nets {} {
-    global eco_detour_ratio eco_detour_length
+    global eco_detour_ratio eco_detour_length eco_setup_margin
     set block [ord::get_db_block]
     set found [dict create]
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} {
@@ -97,10 +98,10 @@ proc detoured_nets {} {
 }
 
 # Rounds
-# Each round reroutes the detoured nets of failing paths, repairs setup and
-# hold only where they fail, routes the touched nets and extracts again.
-# The rounds end once timing is met, or when a round gains nothing.
-source [file join [file dirname [info script]] extract.tcl]
+# Each round reroutes the detoured nets of failing paths, repairs slew,
+# setup and hold only where they miss their margins, routes the touched nets
+# and extracts again. The rounds end once the margins are met, or when a
+# round gains nothing.
 remove_fillers
 set drc_report $::env(FLOW_REPORTS)/6_eco_drc.rpt
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -116,10 +117,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         puts "ECO round $round: rerouting $name, $length"
         odb::dbWire_destroy [[$block findNet $name] getWire]
     }
-    if {[worst_slack -max] < 0.0} {
+    repair_design -slew_margin $slew_margin
+    if {[worst_slack -max] < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
-    if {[worst_slack -min] < 0.0} {
+    if {[worst_slack -min] < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
 
@@ -163,7 +165,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup_worst [worst_slack -max]
     set hold_worst [worst_slack -min]
     puts [format "ECO round %d: worst setup %.1f ps, hold %.1f ps" $round $setup_worst $hold_worst]
-    if {($setup_worst >= 0.0 && $hold_worst >= 0.0)
+    if {($setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin)
             || ($setup_worst <= $setup_before && $hold_worst <= $hold_before)} {
         break
     }

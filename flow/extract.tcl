@@ -16,5 +16,16 @@ proc extract_routed_parasitics {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
+    time_with_parasitics $spef
+}
+
+# Port budgets on extracted wires
+# The budgets count from the register nearest the mean clock arrival, chosen
+# when the constraints are read. They are read again once the parasitics
+# are in, as sign-off does, and the parasitics once more behind them, since
+# the constraints set loads.
+proc time_with_parasitics {spef} {
+    read_spef $spef
+    read_constraints
     read_spef $spef
 }

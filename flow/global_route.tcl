@@ -17,6 +17,9 @@ global_route -verbose \
     -congestion_report_file $::env(FLOW_REPORTS)/5_1_congestion.rpt
 
 # Timing on global routes
+# The port budgets are read again on the routes' estimates.
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 puts "==== before repair on global routes"
 report_scene_slack
@@ -24,7 +27,7 @@ report_scene_slack
 # Repair on global routes
 # The edits are routed again incrementally, so that the guides stay whole.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -101,6 +101,12 @@ set hold_margin       10.0
 # Global route
 set grt_setup_margin  5.0
 
+# Slew
+# Share of each slew limit, in percent, that repair keeps in hand on routed
+# wires. The router's timer reads the slew at the far pins of long routed
+# nets up to 38% below sign-off's timer on the same parasitics.
+set slew_margin       40
+
 # Routing
 set signal_layers    {M2 M7}
 set clock_layers     {M5 M7}
@@ -109,10 +115,14 @@ set filler_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_
                       FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO
+# The setup margin is the one that sign-off's reading should keep. Hold
+# keeps 3 ps, since a margin of 5 ps put 2,276 hold buffers into the routed
+# design, which the router could not finish without shorts.
+set eco_setup_margin  15.0
+set eco_hold_margin   3.0
+
 # A routed net counts as detoured when its wire exceeds both the length and
 # the multiple of its pins' span below.
-set eco_setup_margin  5.0
-set eco_hold_margin   3.0
 set eco_detour_length 60.0
 set eco_detour_ratio  2.0
 set eco_rounds        3
