@@ -182,3 +182,33 @@ give.
      - 0
      - 9,469.0
      - 44,021
+   * - Chain order, chain ends, slew and port budgets (scan_and_slew_fix)
+     - 45ea8fc
+     - GDS and own checks
+     - +7.8, +8.7 by OpenSTA
+     - 0
+     - +2.5 at FF
+     - 0
+     - 0
+     - 9,338.7
+     - 44,021
+   * - make signoff (signoff_make)
+     - 7783580
+     - GDS, 27 checks pass
+     - -4.6
+     - -6.1
+     - +5.6 at FF
+     - 0
+     - 0
+     - 9,469.0
+     - 44,021
+   * - Chains stitched again (signoff_routed_3)
+     - f6fb5c2
+     - GDS, 26 checks pass
+     - -34.6
+     - -66.0
+     - -1.7 at FF
+     - 0
+     - 0
+     - 9,192.8
+     - 44,021
