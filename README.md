@@ -12,33 +12,34 @@ register stages.
 ![Routed block](doc/images/layout.png)
 
 The block is **not signed off**. The last whole sign-off run on the routed
-layout ended with SIGNOFF FAIL on two open items (setup at SS by 4.6 ps on
-three port paths, and slew on the scan enable tree), listed in
-`signoff/pending` with their figures.
+layout (commit f6fb5c2) ended with SIGNOFF FAIL on three items, all listed in
+`signoff/pending` with their figures: setup at SS by 34.6 ps on four
+endpoints of one chroma product, hold at FF by 1.7 ps on 13 endpoints, and
+slew on 7 pins.
 
 ## Targets and results
 
-The results below are from the recorded sign-off run on the routed layout
-(run record `runs/signoff_routed_2.rst`, layout of commit 489f630) unless
-the row names another run. The SRAM has a typical timing view only, so
+The results below are from the whole sign-off run on the routed layout of
+commit f6fb5c2 (run record `runs/signoff_routed_3.rst`, recorded in
+`runs/signoff.csv`) unless the row names another run. The SRAM has a typical timing view only, so
 every figure through a macro, power and drop are estimates.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
-| Clock | 1.5 GHz (666.6 ps) at SS, 0.63 V, 100 C, 5% OCV | setup -4.6 ps at SS (3 of 28,991 endpoints), +85.6 ps TT, +127.0 ps FF | open |
-| Hold | met at SS and FF | +11.5 ps SS, +5.6 ps FF | met |
-| Shift mode | 100 MHz | met (over 5.6 ns setup slack in the flow) | met |
+| Clock | 1.5 GHz (666.6 ps) at SS, 0.63 V, 100 C, 5% OCV | setup -34.6 ps at SS (4 of 28,991 endpoints); the flow reads +7.8 ps on the layout of commit 45ea8fc, not yet signed off | open |
+| Hold | met at SS and FF | -1.7 ps at FF (13 endpoints) | open |
+| Shift mode | 100 MHz | setup met; hold as in functional mode | open (hold) |
 | Throughput | 4 pixels a cycle, 2,160 cycles a full row | `row_cycles` 2,160 at 4 lanes (bench, `test=workload`) | met |
 | Latency | at most four row times plus 40 cycles | four row times plus 28 (8,668 cycles) | met |
 | Phase-detect latency | three cycles | three flops, no logic (`make check-pd`) | met |
-| Skew, bus and port registers | 60 ps spread, 30 ps from the mean | 38.9 ps spread, 19.5 ps from the mean at SS (`make check-skew`, flow layout of commit dbbe81c) | met |
-| Static IR drop | 2% per rail | 0.53% (3.73 mV) | met |
+| Skew, bus and port registers | 60 ps spread, 30 ps from the mean | 38.9 ps spread, 19.5 ps from the mean at SS (`make check-skew`, layout of commit dbbe81c); sign-off's port register skew 14.1 ps | met |
+| Static IR drop | 2% per rail | 0.57% (3.96 mV) | met |
 | SLVT share | at most 25% of instances | 18.0% of logic cells | met |
 | Starting utilization | 56% | 55.9% (core 343.98 x 171.99 um, exactly 2:1) | met |
-| Size | about 82,000 instances planned | 44,021 synthesized cells, 61,953 placed logic cells | smaller than planned |
-| Slew | Liberty's limit (320 ps at SS) | 252 pins over, 240 of them scan enable pins | open |
+| Size | about 82,000 instances planned | about 44,000 synthesized cells, 59,483 placed cells | smaller than planned |
+| Slew | Liberty's limit (320 ps at SS) | 7 pins over, worst 426 ps | open |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS clean | met |
-| Scan | full scan, 16 chains | 12,645 flops in 16 chains of 790 or 791, shift simulation passes | met; 38 long hops open |
+| Scan | full scan, 16 chains | 12,645 flops in 16 chains of 790 or 791, stitched after detailed placement, shift simulation passes | met |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant bars | pass | met |
 
 ## What is closed and what is open
@@ -50,13 +51,11 @@ tree, routing, ECO and GDS at full size; the equivalence proof of the final
 netlist against the RTL; the hand-off views (`make views`).
 
 Open, each in `signoff/pending`:
-- setup at SS on `pd_in[53]`, `rst_n` and `pd_in[226]` into their first
-  register, by 4.6, 0.9 and 0.7 ps, where hold buffers of the fast corner
-  eat the setup margin;
-- slew on the leaf nets of the scan enable tree after routing;
-- 38 scan chain hops longer than one macro's width and height;
-- `scan_out` unknown after reset in the four-state netlist simulation,
-  because every chain ends on a datapath flop;
+- setup at SS by 34.6 ps on four paths from one weight bit of chroma lane 2
+  into one product, a logic-bound path of the arithmetic;
+- hold at FF by 1.7 ps on 13 endpoints (a scan path into guide bank 0's
+  capture row and `pd_in` bits into the first bus stage);
+- slew on 7 pins, worst 426 ps at a bus gate's input;
 - the design came out at about half the planned size, so the plan's
   region in the middle channel shrank to 4 um (review finding 11 in
   `doc/design_review.rst`).
