@@ -267,11 +267,31 @@ the grid derived again.
 Every flop becomes its scan twin after the floorplan, an SDFH cell of the same
 drive and threshold, with scan enable on ``scan_en``. The kit's scan flops
 have only an inverted output, so every chain inverts between neighbours. The
-chains are stitched after a first placement by wire length alone. The flops
-are cut into 16 vertical strips of equal count, west to east, one chain
-each. A chain runs south down the west half of its strip and back north up
-the east half, so both of its ends come near its ports on the north edge.
-The figures are listed below.
+chains are stitched by location twice: after a first placement by wire
+length alone, and again in the placement stage once timing-driven placement
+has placed the flops and detailed placement has made them legal, before
+repair and the clock tree. Repair after that moves a flop by a few sites at
+most. The flops are cut into 16 vertical strips of equal count, west to
+east, one chain each. A chain runs down one half of its strip and back up
+the other, south down the west half and north up the east half unless
+another of the four ways ends nearer its last flop.
+
+Each chain ends on a register that reset clears, so that ``scan_out`` is
+known after reset in functional mode. These are the registers that
+synthesis mapped with a synchronous reset value, found by the kind in their
+names. The packet decoder's registers are left out, since its payload count
+loads from the packet words. Each chain takes the free one nearest a corner
+of its strip. The two westmost strips hold none, so chain 0 ends on raw
+bank 2's ``read_done`` register and chain 1 on a read-B selection register
+east of them, and the other flops are cut again so that the chains stay
+within one flop of each other.
+
+The scan enable tree is built by location in the same two places. The
+enable pins are gathered in 6 um tiles, and each tile takes one leaf buffer
+for at most 16 pins at the centre of its pins. The leaf buffers are gathered
+again in tiles four and sixteen times as wide. The tree of the first
+placement is taken down and built anew on the placed flops, so that no leaf
+net spans flops that placement moved apart. The figures are listed below.
 
 ==============================  ==================================================
 Item                            Value
@@ -280,8 +300,14 @@ Scan flops                      12,645
 Chains                          16, of 790 or 791 flops
 Ports                           ``scan_in[i]`` and ``scan_out[i]``, chains 0 to 7
                                 west of ``pix_clk``, 8 to 15 east of it
-``scan_en``                     Own buffer tree by location: 8 trunk, 73 branch
-                                and 520 leaf buffers over 6, 24 and 96 um tiles
+Chain hops                      Mean 3.3 um, longest 99.7 um (chain 15), on the
+                                final layout, against the bound of 117.25 um
+Chain ends                      Registers with a reset value, such as
+                                ``output_port.out_valid`` and the banks'
+                                ``read_done`` and ``write``
+``scan_en``                     Own buffer tree by location: 10 trunk, 89 branch
+                                and 1,017 leaf buffers over 6, 24 and 96 um
+                                tiles, at most 16 pins a leaf
 Clock gates                     85, test enable on ``scan_en``
 ==============================  ==================================================
 
@@ -412,47 +438,62 @@ its own wires and routes the edits again. The detailed route is followed by
 the antenna check and by filler cells in every gap of the rows, taps kept.
 The kit has no antenna rules, and the check finds nothing.
 
+The global route and the ECO repair slew with 40% of each limit in hand.
+The router's timer reads the slew at the far pins of long routed nets up to
+38% below sign-off's timer on the same parasitics, 424 against 682 ps at the
+worst repair buffer of the previous layout, so without that margin neither
+stage saw the misses that sign-off found.
+
 The ECO stage then reads the extracted wires of the routed design, or
-sign-off's own extraction where that is newer. With setup and hold met it
-passes the design on unchanged. Otherwise it works in rounds. A net on a
-failing path whose wire is over 60 um and over twice the span of its pins
-loses its wire and is routed again, setup and hold are repaired only where
-they fail, every net whose pins changed or moved loses its wire, and the
-touched nets are routed and extracted again. On the final layout one round
-mended hold at two endpoints that missed by 0.2 ps at FF. On the routed
-layout of the previous netlist two read-B nets of raw bank 2 had run 248 and
-206 um around crowded M6 tracks over raw banks 1 and 2, for a span of 79 and
-75 um, and missed setup by 162 ps. Rerouted, one took 98 um, and a second
-round closed the path. The figures of each stage are listed below.
+sign-off's own extraction where that is newer. The port budgets count from
+the register nearest the mean clock arrival, which is chosen when the
+constraints are read. Read before the parasitics, as they were, that
+register differed from sign-off's, and on sign-off's own extraction the flow
+read +16.1 ps on ``pd_in[53]`` where sign-off read -4.6 ps. The routing and
+ECO stages therefore read the constraints again behind the extracted wires,
+as sign-off does, and the global route behind its estimates. With setup
+above 15 ps and hold above 3 ps the ECO passes the design on unchanged.
+Otherwise it works in rounds. A net on a path under the setup margin whose
+wire is over 60 um and over twice the span of its pins loses its wire and is
+routed again, slew is repaired, setup and hold are repaired only where they
+miss their margins, every net whose pins changed or moved loses its wire,
+and the touched nets are routed and extracted again. A hold margin of 5 ps
+put 2,276 hold buffers into the routed design, which the router could not
+finish without shorts, so hold keeps 3 ps. On the final layout two read-B
+nets from raw bank 0's capture row ran 201 and 186 um for a span of 77 um
+and missed setup by 105 ps. Rerouted and repaired in three rounds, the
+worst setup slack came to +7.8 ps, short of the 15 ps margin. The figures
+of each stage are listed below.
 
 =====================  ========  ========  ========  ========  ========  =========
 Stage                  Setup SS  TNS SS    Hold FF   Hold SS   Overflow  Router DRC
 =====================  ========  ========  ========  ========  ========  =========
-Placement              +10.9     0                                0
-Clock tree             +24.9     0         +10.0     +13.2
-Global route           +5.4      0         +9.7      +10.0     0
-Detailed route         +16.4     0         -0.2      +7.3                0
-ECO                    +13.2     0         +6.8      +8.5                0
+Placement              +29.4     0                                0
+Clock tree             +7.3      0         -2.0      +5.9
+Global route           +0.9      0         +1.2      +7.6      0
+Detailed route         -105.2    -151.6    -4.5      +3.9                0
+ECO                    +7.8      0         +2.5      +3.4                0
 =====================  ========  ========  ========  ========  ========  =========
 
 Slacks are in ps. From the clock tree on they are timed in the functional
 and the shift mode, and shift meets setup by over 5.6 ns with the same hold
 as the functional mode. Placement and the clock tree time estimated wires,
 the global route its own routes, and the last two stages extracted wires.
-The cells of the final layout are listed below.
+OpenSTA, which sign-off times with, reads +8.7 ps of setup at SS on the
+final layout with the flow's extraction, against the flow's +7.8 ps, and 2
+pins over the slew limit, the worst at 325.6 ps. The cells of the final
+layout are listed below.
 
 ================================  =============================================
 Item                              Value
 ================================  =============================================
-Logic cells                       61,953, taps, fillers and macros left out
-Buffers                           13,117, of them 1,085 in the clock tree and
-                                  886 in the ``scan_en`` tree
-Hold buffers                      about 7,000 over all stages
-SLVT share                        18.0% of logic cells
-Standard-cell area                9,469 um2, 65.4% of the core less the macros
-Wire                              1.19 m, most on M6 (412 mm) and M5 (240 mm)
-Run time on eight threads         Clock tree 24 s, global route 39 s, detailed
-                                  route and fill 192 s, ECO 82 s
+Logic cells                       60,339, taps, fillers and macros left out
+Buffers                           11,613, of them 1,124 in the ``scan_en``
+                                  tree
+Hold buffers added by the ECO     2,423 over three rounds
+SLVT share                        21.3% of logic cells
+Standard-cell area                9,339 um2
+Wire                              1.13 m after detailed routing
 ================================  =============================================
 
 The worst path of each class on the final layout is listed below. Setup is
@@ -461,19 +502,20 @@ timed at SS and hold at FF.
 ======================================  ========  ========  ===================================
 Class                                   Setup     Hold      Worst setup endpoint
 ======================================  ========  ========  ===================================
-Phase-detect input to stage 1           +13.2 ps  +6.8 ps   ``west_stage``
-Register to output                      +26.5 ps  +25.4 ps  ``pd_out``
-SRAM read to capture                    +236 ps   +66.6 ps  Raw bank 4 capture
-Register to SRAM input                  +19.7 ps  +25.3 ps  Raw bank 7 write data
-Clock gate enables                      +53.9 ps  +64.7 ps  Guide read-B gate
-Register to register                    +17.0 ps  +7.6 ps   Chroma lane product
+Phase-detect input to stage 1           +7.8 ps   +3.4 ps   ``west_stage``
+Register to output                      +39.5 ps  +30.8 ps  ``scan_out[5]``
+SRAM read to capture                    +186 ps   +96.8 ps  Raw bank 1 capture
+Register to SRAM input                  +27.6 ps  +21.4 ps  Raw bank 3 write data
+Clock gate enables                      +70.2 ps  +72.1 ps  Guide bank 1 capture gate
+Register to register                    +12.3 ps  +2.5 ps   Chroma lane product
 ======================================  ========  ========  ===================================
 
-The figures were made by the flow at the commit named
-"Name the whole layout flow in the banner of its make include", with the
-RTL as of "Give the window register file a table of reachable read sites".
-A run at the fixed thread counts repeats them exactly. All timing in this
-section rests on the SRAM's typical view, derated by 10%, and is an estimate.
+The figures were made by the flow at the commit named "Read the port
+budgets again on extracted wires, repair slew with a margin and close the
+ECO to a setup margin of 15 ps", with the RTL as of "Give the window register
+file a table of reachable read sites". A run at the fixed thread counts
+repeats them exactly. All timing in this section rests on the SRAM's
+typical view, derated by 10%, and is an estimate.
 
 9. Flow
 =======
