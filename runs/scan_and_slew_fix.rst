@@ -2,9 +2,9 @@
 .. scan_and_slew_fix.rst  Chain order, chain ends, slew and port budgets
 .. =============================================================================
 
-==================================================
+===================================================
 Run: Chain Order, Chain Ends, Slew and Port Budgets
-==================================================
+===================================================
 
 1. Cause
 ========
