@@ -3,17 +3,17 @@ launceston,bench_cycles,25860
 launceston,bench_lanes,4
 launceston,bench_latency_cycles,8668
 launceston,bench_row_cycles,2160
-launceston,cell_area_um2,9192.78
+launceston,cell_area_um2,9338.71
 launceston,core_area_um2,59161.1
 launceston,die_area_um2,59533.2
 launceston,excepted_endpoints,0
 launceston,exceptions,2
-launceston,hold_slack_ns,-0.001736
+launceston,hold_slack_ns,-0.002126
 launceston,latency_beyond_four_rows,28
 launceston,period_ns,0.6666
-launceston,power_mw,156.172
+launceston,power_mw,157.765
 launceston,row_cycles_times_lanes,8640
-launceston,setup_slack_ns,-0.03464
+launceston,setup_slack_ns,0.009127
 launceston,synth_cells,44021
 launceston,timed_endpoints,58740
-launceston,wire_length_um,1.13046e+06
+launceston,wire_length_um,1.15148e+06
