@@ -212,3 +212,23 @@ give.
      - 0
      - 9,192.8
      - 44,021
+   * - Chains, slew and port budgets (scan_and_slew_fix)
+     - 45ea8fc
+     - GDS, the flow's own timing
+     - +7.8
+     - 0
+     - +2.5 at FF
+     - 0
+     - 0
+     - -
+     - -
+   * - CI and recorded sign-off (signoff_routed_4)
+     - 3f0a58d
+     - GDS, 26 checks pass, CI 1,538 s
+     - +9.1
+     - 0
+     - -2.1 at FF
+     - 0
+     - 0
+     - 9,338.7
+     - 44,021
