@@ -77,10 +77,10 @@ their Liberty view and the specified 2 mW each.
 ===============================  ==========================================
 Figure                           Value
 ===============================  ==========================================
-Static drop, worst rail          0.53% (3.73 mV at 0.70 V, TT)
+Static drop, worst rail          0.58% (4.06 mV at 0.70 V, TT)
 Share allowed                    2%
-Power at the workload, TT        159.5 mW, of which the SRAMs 101.0 mW and
-                                 the clock 13.7 mW
+Power at the workload, TT        157.8 mW, of which the SRAMs 100.9 mW and
+                                 the clock 13.9 mW
 ===============================  ==========================================
 
 3. Clock
@@ -96,15 +96,15 @@ it in every arc.
 =======  ======================
 Corner   Mean arrival (ps)
 =======  ======================
-SS       364.3
-TT       274.1
-FF       223.8
+SS       349.2
+TT       259.3
+FF       209.6
 =======  ======================
 
-The registers' arrivals spread by 59.2 ps, and the clock slew at the
-registers is 37.4 ps at TT. The port registers stand within 26.2 ps of their
+The registers' arrivals spread by 48.8 ps, and the clock slew at the
+registers is 51.2 ps at TT. The port registers stand within 17.7 ps of their
 mean arrival. At the clock tree stage the SRAM clock pins led the registers'
-mean by 39 to 53 ps at FF, which covers the macros' input hold.
+mean by 22 to 70 ps at FF, which covers the macros' input hold.
 
 4. Port timing
 ==============
@@ -136,12 +136,12 @@ may arrive after the clock edge at the pin.
 =====================  ===============  ===============  ===============
 Pin                    Figure           SS (ps)          FF (ps)
 =====================  ===============  ===============  ===============
-``in_data[0]``         Setup, hold      -104.2, 191.1    -95.4, 146.0
-``rst_n``              Setup, hold      -25.6, 125.8     -65.6, 124.5
-``pd_in[0]``           Setup, hold      -104.7, 190.0    -89.7, 138.6
-``out_data[0]``        Clock to output  458.3            281.8
-``pd_out[0]``          Clock to output  480.7            303.9
-``scan_out[0]``        Clock to output  516.8            306.2
+``in_data[0]``         Setup, hold      -129.1, 203.8    -100.2, 145.7
+``rst_n``              Setup, hold      -107.6, 188.4    -95.3, 142.9
+``pd_in[0]``           Setup, hold      -92.9, 176.1     -89.3, 139.4
+``out_data[0]``        Clock to output  425.1            251.0
+``pd_out[0]``          Clock to output  413.4            265.2
+``scan_out[0]``        Clock to output  468.8            299.2
 =====================  ===============  ===============  ===============
 
 The hold times at the pins follow from the block's clock latency. A top that
@@ -182,8 +182,10 @@ Chains                            Flops      From scan_in to scan_out
 13, 14
 ================================  =========  ===========================
 
-The 12,645 flops shift out after 791 edges at most. The scan ports stand on
-the north edge with the pixel input and carry its budgets in functional mode.
+The 12,645 flops shift out after 791 edges at most. Each chain ends on a
+register that reset clears, so ``scan_out`` is known from the reset on. The
+scan ports stand on the north edge with the pixel input and carry its budgets
+in functional mode.
 
 7. Reset
 ========
@@ -198,12 +200,11 @@ The phase-detect bus is not reset and passes data through reset.
 8. Status
 =========
 
-The supply and clock figures above are those of the recorded sign-off run on
-the routed layout, and the pin figures those of the views of the same layout,
-as the run record Recorded Sign-off of the Routed Block gives them. That run
-left two checks failing, so the block is not signed off. Setup at SS misses by
-4.6 ps on three port paths, ``pd_in[53]``, ``rst_n`` and ``pd_in[226]`` into
-their first register, and 252 pins break the slew limit of 320 ps at SS, 242
-of them on the scan enable tree. The views are those of this best routed
-layout, and the top must allow for these misses until a signed-off layout
+The supply and clock figures above are those of the recorded sign-off run of
+the layout of commit 45ea8fc, and the pin figures those of the views of the
+same layout, as the run record Recorded Sign-off after the Slew Repair gives
+them. Setup, slew and every other check pass there, but hold at FF misses by
+2.1 ps on 15 endpoints, most of them ``pd_in`` bits into the first bus stage,
+so the block is not signed off. The views are those of this best routed
+layout, and the top must allow for that hold miss until a signed-off layout
 replaces them.
