@@ -114,19 +114,17 @@ boundary, from the mean clock arrival at its port registers. Every input is
 taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded by 4 fF.
 The budgets are listed below.
 
-=====================================  ===========  ===========  ===========
-Ports                                  Input delay  Output delay Mode
-=====================================  ===========  ===========  ===========
-``in_valid``, ``in_sof``, ``in_sol``,  300 ps                    func
-``in_data``, ``rst_n``
-``scan_in``                            300 ps                    func
-``out_valid``, ``out_sof``,                         270 ps       func
-``out_sol``, ``out_data``
-``scan_out``                                        270 ps       func
-``pd_in``                              350 ps                    func
-``pd_out``                                          330 ps       func
-Every port                             4.0 ns       4.0 ns       shift
-=====================================  ===========  ===========  ===========
+==============================================================  ===========  ============  =====
+Ports                                                           Input delay  Output delay  Mode
+==============================================================  ===========  ============  =====
+``in_valid``, ``in_sof``, ``in_sol``, ``in_data``, ``rst_n``    300 ps                     func
+``scan_in``                                                     300 ps                     func
+``out_valid``, ``out_sof``, ``out_sol``, ``out_data``                        270 ps        func
+``scan_out``                                                                 270 ps        func
+``pd_in``                                                       350 ps                     func
+``pd_out``                                                                   330 ps        func
+Every port                                                      4.0 ns       4.0 ns        shift
+==============================================================  ===========  ============  =====
 
 Seen from the pins, with the clock latency of section 3 inside, the views
 give the figures below for the first bit of each group, at the least input

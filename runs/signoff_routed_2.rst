@@ -2,9 +2,9 @@
 .. signoff_routed_2.rst  Recorded sign-off run on the routed layout
 .. =============================================================================
 
-=========================================
+==========================================
 Run: Recorded Sign-off of the Routed Block
-=========================================
+==========================================
 
 1. What was run
 ===============
