@@ -18,21 +18,19 @@ the top's grid and the top's own wiring. The block is not yet signed off
 The hand-off views are written by ``make views`` into ``build/views`` from the
 routed layout after the ECO. They are listed below.
 
-===================================  ==========================================
+===================================  ========================================================
 File                                 Content
-===================================  ==========================================
-``launceston.gds``                   Layout, cells as instances of the kit's
-``launceston.lef``                   Abstract with pins, supply straps and
-                                     obstructions
+===================================  ========================================================
+``launceston.gds``                   Layout, with the kit's cells as instances
+``launceston.lef``                   Abstract with pins, supply straps and obstructions
 ``launceston_SS.lib``                Timing view at SS, 0.63 V, 100 C
 ``launceston_FF.lib``                Timing view at FF
-``launceston.v``                     Scan-inserted netlist, without taps,
-                                     fillers and decaps
+``launceston.v``                     Scan-inserted netlist, without taps, fillers and decaps
 ``launceston.spef``                  Parasitics of the routed wires
-``launceston_func.sdc``,             Constraints of the functional and the
-``launceston_shift.sdc``             scan shift mode
+``launceston_func.sdc``              Constraints of the functional mode
+``launceston_shift.sdc``             Constraints of the scan shift mode
 ``launceston_pd_pin_order.csv``      Phase-detect pin order (section 5)
-===================================  ==========================================
+===================================  ========================================================
 
 Each timing view is written in a session of its own corner, from the
 functional constraints without driving cells at the inputs, so that no arc
@@ -172,13 +170,12 @@ kit's scan flops have only an inverted output, so a chain inverts once for
 each flop. The chains, as the scan shift simulation of the routed netlist
 traced them, are listed below.
 
-================================  =========  ===========================
-Chains                            Flops      From scan_in to scan_out
-================================  =========  ===========================
-3, 6, 9, 12, 15                   791 each   Inverted
-0 to 2, 4, 5, 7, 8, 10, 11,       790 each   Not inverted
-13, 14
-================================  =========  ===========================
+=========================================  =========  ===========================
+Chains                                     Flops      From scan_in to scan_out
+=========================================  =========  ===========================
+3, 6, 9, 12, 15                            791 each   Inverted
+0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14        790 each   Not inverted
+=========================================  =========  ===========================
 
 The 12,645 flops shift out after 791 edges at most. Each chain ends on a
 register that reset clears, so ``scan_out`` is known from the reset on. The
