@@ -12,32 +12,32 @@ register stages.
 ![Routed block](doc/images/layout.png)
 
 The block is **not signed off**. The last whole sign-off run on the routed
-layout (commit f6fb5c2) ended with SIGNOFF FAIL on three items, all listed in
-`signoff/pending` with their figures: setup at SS by 34.6 ps on four
-endpoints of one chroma product, hold at FF by 1.7 ps on 13 endpoints, and
-slew on 7 pins.
+layout (commit 45ea8fc's flow, run record `runs/signoff_routed_4.rst`) passed
+26 checks and missed hold at FF by 2.1 ps on 15 endpoints, the one row in
+`signoff/pending`. Its two other failures came from pending rows that no
+longer failed, and those rows went.
 
 ## Targets and results
 
-The results below are from the whole sign-off run on the routed layout of
-commit f6fb5c2 (run record `runs/signoff_routed_3.rst`, recorded in
+The results below are from the recorded sign-off run on the routed layout of
+commit 45ea8fc (run record `runs/signoff_routed_4.rst`, recorded in
 `runs/signoff.csv`) unless the row names another run. The SRAM has a typical timing view only, so
 every figure through a macro, power and drop are estimates.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
-| Clock | 1.5 GHz (666.6 ps) at SS, 0.63 V, 100 C, 5% OCV | setup -34.6 ps at SS (4 of 28,991 endpoints); the flow reads +7.8 ps on the layout of commit 45ea8fc, not yet signed off | open |
-| Hold | met at SS and FF | -1.7 ps at FF (13 endpoints) | open |
+| Clock | 1.5 GHz (666.6 ps) at SS, 0.63 V, 100 C, 5% OCV | setup +9.1 ps at SS | met |
+| Hold | met at SS and FF | -2.1 ps at FF (15 of 28,991 endpoints, four of the five worst `pd_in` into the first bus stage) | open |
 | Shift mode | 100 MHz | setup met; hold as in functional mode | open (hold) |
 | Throughput | 4 pixels a cycle, 2,160 cycles a full row | `row_cycles` 2,160 at 4 lanes (bench, `test=workload`) | met |
 | Latency | at most four row times plus 40 cycles | four row times plus 28 (8,668 cycles) | met |
 | Phase-detect latency | three cycles | three flops, no logic (`make check-pd`) | met |
-| Skew, bus and port registers | 60 ps spread, 30 ps from the mean | 38.9 ps spread, 19.5 ps from the mean at SS (`make check-skew`, layout of commit dbbe81c); sign-off's port register skew 14.1 ps | met |
-| Static IR drop | 2% per rail | 0.57% (3.96 mV) | met |
+| Skew, bus and port registers | 60 ps spread, 30 ps from the mean | 38.9 ps spread, 19.5 ps from the mean at SS (`make check-skew`, layout of commit dbbe81c); sign-off's port register skew 17.7 ps | met |
+| Static IR drop | 2% per rail | 0.58% (4.06 mV) | met |
 | SLVT share | at most 25% of instances | 18.0% of logic cells | met |
 | Starting utilization | 56% | 55.9% (core 343.98 x 171.99 um, exactly 2:1) | met |
-| Size | about 82,000 instances planned | about 44,000 synthesized cells, 59,483 placed cells | smaller than planned |
-| Slew | Liberty's limit (320 ps at SS) | 7 pins over, worst 426 ps | open |
+| Size | about 82,000 instances planned | 44,021 synthesized cells | smaller than planned |
+| Slew | Liberty's limit (320 ps at SS) | no pin over | met |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS clean | met |
 | Scan | full scan, 16 chains | 12,645 flops in 16 chains of 790 or 791, stitched after detailed placement, shift simulation passes | met |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant bars | pass | met |
@@ -50,12 +50,12 @@ both simulators; synthesis, floorplan, power grid, scan, placement, clock
 tree, routing, ECO and GDS at full size; the equivalence proof of the final
 netlist against the RTL; the hand-off views (`make views`).
 
-Open, each in `signoff/pending`:
-- setup at SS by 34.6 ps on four paths from one weight bit of chroma lane 2
-  into one product, a logic-bound path of the arithmetic;
-- hold at FF by 1.7 ps on 13 endpoints (a scan path into guide bank 0's
-  capture row and `pd_in` bits into the first bus stage);
-- slew on 7 pins, worst 426 ps at a bus gate's input;
+Open:
+- hold at FF by 2.1 ps on 15 endpoints, in `signoff/pending`; the flow's
+  own estimate reads +2.5 ps on these paths;
+- a working build and CI's fresh-clone build of the same flow commit gave
+  different hold figures at FF (+2.5 and -2.6 ps in the flow), not yet
+  explained;
 - the design came out at about half the planned size, so the plan's
   region in the middle channel shrank to 4 um (review finding 11 in
   `doc/design_review.rst`).
