@@ -34,7 +34,7 @@ every figure through a macro, power and drop are estimates.
 | Phase-detect latency | three cycles | three flops, no logic (`make check-pd`) | met |
 | Skew, bus and port registers | 60 ps spread, 30 ps from the mean | 38.9 ps spread, 19.5 ps from the mean at SS (`make check-skew`, layout of commit dbbe81c); sign-off's port register skew 17.7 ps | met |
 | Static IR drop | 2% per rail | 0.58% (4.06 mV) | met |
-| SLVT share | at most 25% of instances | 18.0% of logic cells | met |
+| SLVT share | at most 25% of instances | 21.3% of logic cells (`make check-vt`, layout of commit 45ea8fc) | met |
 | Starting utilization | 56% | 55.9% (core 343.98 x 171.99 um, exactly 2:1) | met |
 | Size | about 82,000 instances planned | 44,021 synthesized cells | smaller than planned |
 | Slew | Liberty's limit (320 ps at SS) | no pin over | met |
