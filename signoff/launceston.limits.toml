@@ -71,3 +71,15 @@ max = 8640
 figure = "latency_beyond_four_rows"
 value = "bench_latency_cycles - 4 * bench_row_cycles"
 max = 40
+
+# Outline, fixed at RTL freeze: 345.06 by 172.53 um, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 59533.0
+max = 59533.4
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.9999
+max = 2.0001
