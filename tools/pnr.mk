@@ -7,7 +7,7 @@
 # flow/flow.mk, which gives the stage script, its log and its environment.
 
 LAYPNR      ?= laypnr
-PNR_THREADS ?= 6
+PNR_THREADS ?= 8
 
 # $(call layout_run,SCRIPT,LOG)
 layout_run = $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1 \

@@ -4,7 +4,8 @@
 # ==============================================================================
 #
 # gatesyn synthesizes, eqcheck proves the netlist against the RTL.
-# Included by the top Makefile, which gives RTL_FILES, FUNC_SDC, THREADS and stamped.
+# Included by the top Makefile, which gives RTL_FILES, FUNC_SDC, THREADS, SYNTH_THREADS and
+# stamped.
 
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
@@ -51,7 +52,7 @@ libraries: $(CELL_LIBS)
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(CELL_LIBS) $(SRAM_LIB)
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELL_LIBS) $(SRAM_LIB)
 
 synth: $(CELL_LIBS)
 	@$(call stamped,$(SYNTH_DIR)/inputs.sha256,$(SYNTH_INPUTS),$(SYNTH_NETLIST),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-run)
@@ -59,7 +60,7 @@ synth: $(CELL_LIBS)
 synth-run:
 	rm -rf $(SYNTH_DIR)/run
 	mkdir -p $(SYNTH_DIR)/run
-	LIBERTY="$(CELL_LIBS) $(SRAM_LIB)" LEF="$(CELL_LEFS)" RC_FILE=$(PLATFORM_DIR)/setRC.tcl THREADS=$(THREADS) \
+	LIBERTY="$(CELL_LIBS) $(SRAM_LIB)" LEF="$(CELL_LEFS)" RC_FILE=$(PLATFORM_DIR)/setRC.tcl THREADS=$(SYNTH_THREADS) \
 	    $(GATESYN) --run-record $(SYNTH_DIR)/run/record.json tools/synth.tcl $(SYNTH_DIR)/run $(FUNC_SDC) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/run/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/run/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/run/synth.log || true
