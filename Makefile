@@ -6,7 +6,12 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 THREADS     ?= 4
-PNR_THREADS ?= $(THREADS)
+
+# Steps whose results depend on their thread count run at a pinned count,
+# whatever THREADS is, so that a rebuild from a clean checkout gives the same
+# netlist and the same layout: synthesis at 4, every layout stage at 8.
+override SYNTH_THREADS := 4
+override PNR_THREADS   := 8
 
 # Kit and flow scripts, where the environment does not name them
 export FLOW_HOME ?= /opt/orfs/flow

@@ -12,14 +12,10 @@ hook before_repair
 set block [ord::get_db_block]
 
 # Parasitics
-# Sign-off's extraction is read where it is newer than the routed design,
-# else the routing stage's own. Reading them leaves the wires as they are.
+# The routing stage's own extraction of the routed design, which the ECO's
+# inputs fix. Reading it leaves the wires as they are.
 source [file join [file dirname [info script]] extract.tcl]
 set spef $::env(FLOW_ROUTED_SPEF)
-if {[info exists ::env(FLOW_SIGNOFF_SPEF)] && [file exists $::env(FLOW_SIGNOFF_SPEF)]
-        && [file mtime $::env(FLOW_SIGNOFF_SPEF)] > [file mtime $::env(FLOW_DB_IN)]} {
-    set spef $::env(FLOW_SIGNOFF_SPEF)
-}
 puts "parasitics from $spef"
 time_with_parasitics $spef
 
@@ -37,6 +33,7 @@ if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin} {
     file copy -force $::env(FLOW_DB_IN) $::env(FLOW_RESULTS)/6_final.odb
     file copy -force $::env(FLOW_RESULTS)/launceston.routed.def $::env(FLOW_RESULTS)/launceston.final.def
     file copy -force $::env(FLOW_RESULTS)/launceston.routed.v $::env(FLOW_RESULTS)/launceston.final.v
+    file copy -force $spef $::env(FLOW_RESULTS)/launceston.final.spef
     report_stage_figures "eco"
     exit
 }

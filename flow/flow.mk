@@ -62,9 +62,7 @@ place-run:
 # ------------------------------------------------------------------------------
 # Clock tree and timing repair
 # ------------------------------------------------------------------------------
-# From the clock tree on, both corners and both modes are timed together,
-# on a thread count of their own.
-LATE_THREADS ?= 8
+# From the clock tree on, both corners and both modes are timed together.
 LATE_COMMON  := flow/clock_skew.tcl flow/reports.tcl $(SHIFT_SDC)
 
 late_environment = FLOW_CORNERS="slow fast" FLOW_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)"
@@ -74,7 +72,6 @@ CTS_INPUTS = $(PNR_DIR)/3_place.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow/cts.tc
 cts: place
 	@$(call stamped,$(PNR_DIR)/4_cts.sha256,$(CTS_INPUTS),$(PNR_DIR)/4_cts.odb,$(MAKE) --no-print-directory cts-run)
 
-cts-run: PNR_THREADS = $(LATE_THREADS)
 cts-run:
 	$(layout_environment) $(late_environment) FLOW_DB_IN=$(PNR_DIR)/3_place.odb \
 	    $(call layout_run,flow/cts.tcl,$(PNR_REPORTS)/4_cts.log)
@@ -90,7 +87,6 @@ GLOBAL_ROUTE_INPUTS = $(PNR_DIR)/4_cts.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow
 global-route: cts
 	@$(call stamped,$(PNR_DIR)/5_1_global_route.sha256,$(GLOBAL_ROUTE_INPUTS),$(PNR_DIR)/5_1_global_route.odb,$(MAKE) --no-print-directory global-route-run)
 
-global-route-run: PNR_THREADS = $(LATE_THREADS)
 global-route-run:
 	$(layout_environment) $(late_environment) FLOW_DB_IN=$(PNR_DIR)/4_cts.odb \
 	    $(call layout_run,flow/global_route.tcl,$(PNR_REPORTS)/5_1_global_route.log)
@@ -106,7 +102,6 @@ ROUTE_INPUTS = $(PNR_DIR)/5_1_global_route.sha256 $(FLOW_COMMON) $(LATE_COMMON) 
 route: global-route
 	@$(call stamped,$(PNR_DIR)/5_route.sha256,$(ROUTE_INPUTS),$(PNR_DIR)/5_route.odb,$(MAKE) --no-print-directory route-run)
 
-route-run: PNR_THREADS = $(LATE_THREADS)
 route-run:
 	$(layout_environment) $(late_environment) FLOW_DB_IN=$(PNR_DIR)/5_1_global_route.odb \
 	    $(call layout_run,flow/route.tcl,$(PNR_REPORTS)/5_route.log)
@@ -118,19 +113,16 @@ route-run:
 # ------------------------------------------------------------------------------
 # ECO on the routed design
 # ------------------------------------------------------------------------------
-# Sign-off's extraction of the routed layout is read where it is newer than
-# the routed design.
-SIGNOFF_SPEF ?= build/signoff/launceston/parasitics/SS.spef
-ECO_INPUTS    = $(PNR_DIR)/5_route.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow/eco.tcl flow/extract.tcl \
-    $(wildcard $(SIGNOFF_SPEF))
+# The ECO times the routed design on the routing stage's own extraction, so
+# that its result follows from the committed files alone.
+ECO_INPUTS = $(PNR_DIR)/5_route.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow/eco.tcl flow/extract.tcl
 
 eco: route
 	@$(call stamped,$(PNR_DIR)/6_final.sha256,$(ECO_INPUTS),$(PNR_DIR)/6_final.odb,$(MAKE) --no-print-directory eco-run)
 
-eco-run: PNR_THREADS = $(LATE_THREADS)
 eco-run:
 	$(layout_environment) $(late_environment) FLOW_DB_IN=$(PNR_DIR)/5_route.odb \
-	    FLOW_ROUTED_SPEF=$(PNR_DIR)/launceston.routed.spef FLOW_SIGNOFF_SPEF=$(SIGNOFF_SPEF) \
+	    FLOW_ROUTED_SPEF=$(PNR_DIR)/launceston.routed.spef \
 	    $(call layout_run,flow/eco.tcl,$(PNR_REPORTS)/6_eco.log)
 	grep -h "^ECO\|^router violations" $(PNR_REPORTS)/6_eco.log
 	sed -n '/^==== eco figures/,/^Design area/p' $(PNR_REPORTS)/6_eco.log

@@ -3,9 +3,11 @@
 # Own checks of the targets that sign-off does not measure
 # ==============================================================================
 #
-# Included by the top Makefile, which gives FLOW_HOME and OPENROAD. Each check
-# takes the newest layout stage unless CHECKS_DEF, CHECKS_NETLIST or
-# CHECKS_SPEF name another.
+# Included by the top Makefile, which gives FLOW_HOME, OPENROAD and the files
+# of the flow's final stage. Each check reads the layout, netlist and
+# parasitics that the flow names for its final stage, after the ECO, unless
+# CHECKS_DEF, CHECKS_NETLIST or CHECKS_SPEF name others; a missing file fails
+# the check.
 
 CHECKS_DIR     := build/checks
 CHECKS_PNR_DIR ?= build/pnr
@@ -17,19 +19,9 @@ CHECKS_LEFS     = $(foreach flavour,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(flavo
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
-# $(call newest_stage,SUFFIX): the file of the latest stage that exists, the
-# final layout first, then the routed, the clock tree and the placed one.
-newest_stage = $(firstword $(foreach stage,final rout cts place, \
-    $(shell ls -t $(CHECKS_PNR_DIR)/*$(stage)*.$(1) 2> /dev/null | head -n 1)))
-
-CHECKS_DEF     ?= $(call newest_stage,def)
-CHECKS_NETLIST ?= $(call newest_stage,v)
-
-# The SPEF beside the DEF, of the same stage, else estimates. The flow
-# writes the SPEF just before the DEF, so one written more than five minutes
-# earlier belongs to an older run.
-CHECKS_SPEF ?= $(shell spef=$(basename $(CHECKS_DEF)).spef; \
-    test -f $$spef && test $$(( $$(stat -c %Y $(CHECKS_DEF)) - $$(stat -c %Y $$spef) )) -le 300 && echo $$spef)
+CHECKS_DEF     ?= $(CHECKS_PNR_DIR)/launceston.final.def
+CHECKS_NETLIST ?= $(CHECKS_PNR_DIR)/launceston.final.v
+CHECKS_SPEF    ?= $(CHECKS_PNR_DIR)/launceston.final.spef
 
 openroad_check = $(OPENROAD) -no_init -no_splash -threads 2 -exit
 
@@ -86,7 +78,7 @@ OWN_CHECKS := $(CHECK_STEPS)
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
-# plant_faults.py copies the newest layout and netlist with the faults that
+# plant_faults.py copies the final layout and netlist with the faults that
 # each check must report. The skew check times the copy at SS alone, from
 # estimates, because the copy's clock net no longer matches the SPEF.
 FAULTS_DIR := $(CHECKS_DIR)/faults
