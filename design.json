@@ -46,7 +46,11 @@
       "+test=packets",
       "+test=reset",
       "+test=gaps",
-      "+test=random"
+      "+test=random",
+      "+test=reset_rows",
+      "+test=reset_flush",
+      "+test=reset_release",
+      "+test=reset_start"
     ]
   },
   "spec": "doc/specification.rst",

@@ -583,3 +583,107 @@ fixed with it. The core is 343.98 by 171.99 um and the die 345.06 by
 172.53 um (59,533 um2), exactly twice as wide as tall, derived at 56% starting
 utilization in the Launceston-RMS Physical Design, section 1.1. After the
 freeze an RTL change needs a reason from a report, a review or a failing test.
+
+12. Verification
+================
+
+The top-level testbench replays one case per run. The reference model writes
+the stimulus and the expected output of each case, and the testbench compares
+``out_valid``, ``out_sof`` and ``out_sol`` at every edge from the fourth edge
+after the first reset sample, and ``out_data`` at every output beat. It also
+checks the output rules of section 6.5 and ``pd_out`` by itself. After a reset
+it requires ``out_valid`` = 0 from k+4 until a new frame can output, which is
+no earlier than m + 2 + 4 * (16 + HB_MIN) + 28 = m + 222, and a frame start on
+the first output row. A reset shorter than RESET_MIN is rejected by the case
+generator and fails the testbench. The runs are listed below.
+
+=================  ======  =====================================================
+Run                Edges   Content
+=================  ======  =====================================================
+``workload``       25,860  Full-width frame, throughput and latency figures
+``borders``        7,696   Every CFA origin, first and last rows and columns
+``blanking``       6,759   Horizontal blanking from HB_MIN, frame starts in the
+                           flush
+``packets``        6,260   Packet cases of the Interface, section 7.1
+``reset``          9,146   Reset in a row, the flush, a packet and idle
+``gaps``           2,588   Gaps of ``in_valid`` in rows, early row starts
+``random``         14,236  Random sizes, origins, tables and blanking
+``reset_rows``     12,261  Reset in row beats and horizontal blanking
+``reset_flush``    10,864  Reset in the flush, vertical blanking and packets
+``reset_release``  5,728   Input at the edges around the release
+``reset_start``    1,252   Minimum reset from the first edge
+=================  ======  =====================================================
+
+12.1 Reset cases
+----------------
+
+Every reset of the reset runs is RESET_MIN = 4 samples long, except the reset
+of 8 samples that opens each run other than ``reset_start``, and one of 10
+samples in ``reset``. The sensor goes on
+sending the rows of a cut frame through the reset and one row start past the
+release, and these rows must be dropped. Every reset is followed by a whole
+frame that must match the model bit for bit. That frame writes only WIDTH and
+HEIGHT, or these and CFA, so the defaults that the reset loads are seen in its
+output, while the cut frame ran with another CFA and a random similarity table.
+After a reset in the flush the next packet waits 224 edges, so a flush that
+the reset failed to end would show its virtual rows. The cases are listed
+below, with N = 16 and HB_MIN between rows unless stated.
+
+=================  ===========================================  ==================================
+Run                Edge k of the reset                          Outcome checked
+=================  ===========================================  ==================================
+``reset_rows``     Row start of row 1 sampled at k              Taken, then cleared
+``reset_rows``     Row start of row 2 at k+1                    Taken, then cleared
+``reset_rows``     Row start of row 2 at k+2 (N = 20)           Dropped
+``reset_rows``     Second beat of row 5 (N = 19)                Output row 0 whole, then nothing
+``reset_rows``     Middle beat of row 4                         Output row 0 never starts
+``reset_rows``     Next to last beat of row 6 (N = 24)          Output row 1 whole, then nothing
+``reset_rows``     Last beat of the last row                    Output row 3 and flush never start
+``reset_rows``     Last beat of row 5 (N = 40)                  Output row 1 cut at k+4
+``reset_rows``     Blanking, k+4 on output row 1's first beat   Output row 1 never presented
+``reset_rows``     Blanking, k+3 on output row 0's first beat   One beat, with ``out_sof``
+``reset_rows``     Blanking, k+4 on output row 1's last beat    15 of 16 beats presented
+``reset_rows``     Blanking, k+3 on output row 2's last beat    Output row 2 whole
+``reset_rows``     Middle of a 60-edge blanking after row 2     Nothing presented
+``reset_flush``    Flush before virtual row 8                   Output row 3 cut at k+4
+``reset_flush``    Virtual row 8 due at k+2                     Never taken
+``reset_flush``    Virtual row 8 due at k                       Taken, then cleared
+``reset_flush``    Output row 5 in flight (N = 24, P = 64)      Cut at k+4
+``reset_flush``    k+4 on the last beat of output row 7         15 of 16 beats presented
+``reset_flush``    Header at k in the flush, output row 5       Payload at k+1 written, then
+                   in flight                                    cleared, the rest dropped
+``reset_flush``    Idle after a whole frame, alone              Defaults loaded, nothing else
+``reset_flush``    Payload 3 of a 15-payload packet             Payloads from m+2 on write nothing
+``reset_flush``    Last payload of a packet                     Written, then cleared
+``reset_release``  Beat 5 of row 2, frame starts at m+1 and     m+1 dropped, m+2 taken with the
+                   m+2, frame starts at m+2+2071 and m+2+2072   default WIDTH, so m+2+2071 fails
+                                                                the guard and m+2+2072 passes
+``reset_release``  Idle, header at m+1, payloads from m+2       Dropped, payloads write nothing
+``reset_release``  Frame start sampled at k                     Taken, then cleared
+``reset_release``  Frame start at k+2                           Dropped
+``reset_release``  Two resets one high sample apart, frame      Taken at the first release,
+                   start at the first reset's m+2               cleared by the second reset
+``reset_start``    First edge, frame start at m+1, header at    Start dropped, packet decoded,
+                   m+2                                          two frames bit-exact
+``reset``          Row, flush, packet, idle (10 samples),       As the Interface, section 7.3,
+                   frame start at k+1, frame start at m+2       gives
+=================  ===========================================  ==================================
+
+The block has one reset, so no reset meets another domain's reset.
+
+12.2 Start state
+----------------
+
+The four-state simulator runs every case from an unknown state. The runner's
+random-start mode runs every case again in the two-state simulator, with every
+register and every SRAM word of the design and the testbench drawn at random
+before the first edge. It uses the fixed seeds 1 to 16, and all ones as a
+seventeenth start. The values are drawn by the simulator itself (built with
+``--x-initial unique`` and run with ``+verilator+rand+reset+2
++verilator+seed+S``), so a reset that missed a register would leave a value
+that differs from seed to seed. ``reset_start`` is the case written for this
+mode, with a reset of exactly RESET_MIN samples from the first edge. A failed
+run in this mode fails the runner.
+
+On the frozen RTL every run passes in both simulators, and the random-start
+mode passes all 187 runs (11 cases from 17 starts).

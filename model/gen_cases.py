@@ -16,7 +16,8 @@ from launceston_model import (ADDRESS_CFA, ADDRESS_HEIGHT, ADDRESS_SIM_HI, ADDRE
 
 
 DEFAULT_SIM_LO, DEFAULT_SIM_HI = model.registers_from_similarity(model.DEFAULT_SIMILARITY)
-RUNS = ("workload", "borders", "blanking", "packets", "reset", "gaps", "random")
+RUNS = ("workload", "borders", "blanking", "packets", "reset", "gaps", "random",
+        "reset_rows", "reset_flush", "reset_release", "reset_start")
 EDGE_BUDGET = {"workload": 30000}
 EDGE_BUDGET_OTHER = 15000
 
@@ -66,6 +67,8 @@ class Stimulus:
         self.noise = noise
         self.beats = []
         self.expected = []
+        self.refused = []
+        self.default_table = []
 
     @property
     def edge(self):
@@ -100,8 +103,22 @@ class Stimulus:
             else:
                 self.filler(rst_n=0)
 
+    def hold_reset(self, edge, count=model.RESET_MIN):
+        """Pulls rst_n low from edge on, over beats already sent and filler after them."""
+        if self.edge < edge + count:
+            self.idle_until(edge + count)
+        for i in range(edge, edge + count):
+            beat = self.beats[i]
+            self.beats[i] = Beat(0, beat.valid, beat.sof, beat.sol, beat.data)
+        self.expect(edge + model.RESET_RECOVERY, "reset")
+        self.expect(edge + count + model.RESET_RECOVERY, "release")
+        return edge + count
+
     def expect(self, edge, kind, **detail):
         self.expected.append((edge, kind, detail))
+
+    def refuse(self, edge, kind):
+        self.refused.append((edge, kind))
 
     # Packets
     def header(self, count, code=HEADER_CODE):
@@ -171,12 +188,34 @@ def check_events(stimulus, result):
     seen = {}
     for edge, kind, detail in result.events:
         seen.setdefault((edge, kind), []).append(detail)
+    for edge, kind in stimulus.refused:
+        if (edge, kind) in seen:
+            raise AssertionError("%s: %s at edge %d, which must not be taken"
+                                 % (stimulus.name, kind, edge))
+    for edge in stimulus.default_table:
+        frame = next((f for f in result.frames if f.start == edge), None)
+        if frame is None or (frame.config.sim_lo, frame.config.sim_hi) != (DEFAULT_SIM_LO, DEFAULT_SIM_HI):
+            raise AssertionError("%s: frame at edge %d without the default similarity table"
+                                 % (stimulus.name, edge))
     for edge, kind, detail in stimulus.expected:
         found = seen.get((edge, kind))
         if not found or not any(all(d.get(k) == v for k, v in detail.items()) for d in found):
             raise AssertionError("%s: expected %s %s at edge %d, events there: %s"
                                  % (stimulus.name, kind, detail, edge,
                                     [(k, d) for (e, k), ds in seen.items() if e == edge for d in ds]))
+
+
+def check_reset_length(stimulus):
+    # The specification makes no claim for a reset shorter than its minimum
+    low = 0
+    for edge, beat in enumerate(stimulus.beats + [Beat(1)]):
+        if beat.rst_n == 0:
+            low += 1
+            continue
+        if 0 < low < model.RESET_MIN:
+            raise AssertionError("%s: reset of %d samples ending at edge %d, under RESET_MIN = %d"
+                                 % (stimulus.name, low, edge, model.RESET_MIN))
+        low = 0
 
 
 def start_run(name, seed, noise=True):
@@ -505,6 +544,265 @@ def run_reset():
     return s
 
 
+# -----------------------------------------------------------------------------
+# Resets in each phase of the stream
+# -----------------------------------------------------------------------------
+
+def cut_frame(s, groups, cfa, place, length=model.RESET_MIN, blanking=HB_MIN, height=8,
+              style="random", traffic=None, rows_after=1):
+    """Sends a frame that a reset at edge place(starts, period) cuts.
+
+    The sensor goes on sending the frame's rows, up to rows_after row starts
+    after the release, since it does not see the reset.
+    """
+    s.configure(groups, height, cfa, random_similarity(s.rng))
+    period = groups + blanking
+    t0 = s.edge + 2
+    starts = [t0 + period * r for r in range(height)]
+    virtual = [starts[-1] + period * j for j in range(1, model.VIRTUAL_ROWS + 1)]
+    k = place(starts, period)
+    m = k + length
+    taken = k + model.RESET_RECOVERY
+    released = m + model.RESET_RECOVERY
+    image = scene(s.rng, height, 4 * groups, style)
+
+    # Rows before, through and after the reset
+    for r, start in enumerate(starts):
+        if start >= released + period * rows_after:
+            break
+        s.row(image[r], start, sof=(r == 0))
+        if start < taken:
+            if r == 0:
+                s.expect(start, "frame_start", width=groups, height=height, cfa=cfa)
+            else:
+                s.expect(start, "row_start", row=r)
+        elif start < released:
+            s.refuse(start, "frame_start")
+            s.refuse(start, "row_start")
+        else:
+            s.expect(start, "row_drop", reason="outside frame")
+
+    # Flush up to the reset
+    if starts[-1] < taken:
+        for j, edge in enumerate(virtual):
+            if edge < taken:
+                s.expect(edge, "virtual_row", row=height - 1 + j + 1)
+            else:
+                s.refuse(edge, "virtual_row")
+
+    if traffic is not None:
+        traffic(s, starts, virtual, k)
+    s.hold_reset(k, length)
+    return starts, virtual, k, m
+
+
+def recover(s, release, groups, cfa=None, height=8, style="smooth", gap=2, wait=0):
+    """Sends a whole frame after a reset, with the registers that it does not write at their defaults.
+
+    A wait after the release lets a flush that the reset failed to end show
+    its virtual rows before the next frame start abandons it.
+    """
+    s.idle_until(max(s.edge, release + model.RESET_RECOVERY + wait))
+    writes = [(ADDRESS_WIDTH, groups), (ADDRESS_HEIGHT, height)]
+    if cfa is not None:
+        writes.append((ADDRESS_CFA, cfa))
+    s.expect(s.edge, "header", count=len(writes))
+    s.packet(writes)
+    image = scene(s.rng, height, 4 * groups, style)
+    blanking = s.rng.integers(HB_MIN, HB_MIN + 8, height - 1).tolist()
+    starts, period, end = s.frame(image, s.edge + gap, blanking)
+    s.expect(starts[0], "frame_start", cfa=0 if cfa is None else cfa)
+    s.default_table.append(starts[0])
+    s.idle_until(end)
+    return end
+
+
+def run_reset_rows():
+    s = start_run("reset_rows", 8)
+    # groups, cfa, reset edge from the row starts t and the period p, then the
+    # width and CFA of the frame after the reset
+    cases = [
+        # Row beats
+        (16, 1, lambda t, p: t[1], 16, None),                   # row start sampled at k
+        (16, 2, lambda t, p: t[2] - 1, 20, 3),                  # row start at k + 1
+        (20, 3, lambda t, p: t[2] - 2, 16, None),               # row start at k + 2
+        (19, 1, lambda t, p: t[5] + 1, 17, 2),                  # second beat
+        (16, 2, lambda t, p: t[4] + 8, 24, None),               # middle beat
+        (24, 3, lambda t, p: t[6] + 22, 16, 1),                 # next to last beat
+        (16, 1, lambda t, p: t[7] + 15, 18, None),              # last beat of the last row
+        (40, 2, lambda t, p: t[5] + 39, 16, 3),                 # last beat, output row in flight
+        # Horizontal blanking
+        (16, 3, lambda t, p: t[5] + 24, 21, None),              # output row cut before its start
+        (16, 1, lambda t, p: t[4] + 25, 16, 2),                 # one beat of output row 0
+        (16, 2, lambda t, p: t[5] + 16 + 23, 23, None),         # output row cut at its last beat
+        (16, 3, lambda t, p: t[6] + 16 + 24, 16, 1),            # output row whole
+        (16, 1, lambda t, p: t[2] + 16 + 20, 19, None),         # long blanking, no output
+    ]
+    for index, (groups, cfa, place, next_groups, next_cfa) in enumerate(cases):
+        blanking = 60 if index == len(cases) - 1 else HB_MIN
+        style = ("random", "smooth", "extreme")[index % 3]
+        starts, virtual, k, m = cut_frame(s, groups, cfa, place, blanking=blanking, style=style)
+        recover(s, m, next_groups, next_cfa, style=("smooth", "random")[index % 2])
+    s.idle(8)
+    return s
+
+
+def run_reset_flush():
+    s = start_run("reset_flush", 9)
+    rows = 8
+    flush = model.VIRTUAL_ROWS * (16 + HB_MIN) + HB_MIN
+
+    # Flush, before the first virtual row, with output row 3 in flight
+    starts, virtual, k, m = cut_frame(s, 16, 1, lambda t, p: t[7] + 30)
+    recover(s, m, 20, wait=flush)
+
+    # Virtual row at k + 2, never taken
+    starts, virtual, k, m = cut_frame(s, 16, 2, lambda t, p: t[7] + 2 * p - 2)
+    recover(s, m, 16, 3, wait=flush)
+
+    # Virtual row sampled at k, taken and then cleared
+    starts, virtual, k, m = cut_frame(s, 20, 3, lambda t, p: t[7] + p, style="smooth")
+    recover(s, m, 24, wait=flush)
+
+    # Output row 5 in flight, rows 40 edges apart
+    starts, virtual, k, m = cut_frame(s, 24, 1, lambda t, p: t[7] + 2 * p + 35, blanking=40)
+    recover(s, m, 16, 2, wait=flush)
+
+    # Last beat of the last output row
+    starts, virtual, k, m = cut_frame(s, 16, 2, lambda t, p: t[7] + 4 * p + 28 + 16 - 5,
+                                      style="extreme")
+    recover(s, m, 18, wait=flush)
+
+    # Header sampled at k in the flush, with output row 5 in flight
+    def header_at_reset(s, starts, virtual, k):
+        s.idle_until(k)
+        s.expect(k, "header", count=5)
+        s.expect(k + 1, "write", address=ADDRESS_CFA)
+        s.packet([(ADDRESS_CFA, 2), (ADDRESS_SIM_LO, 0), (ADDRESS_SIM_HI, 0),
+                  (ADDRESS_WIDTH, 20), (ADDRESS_HEIGHT, 12)])
+
+    starts, virtual, k, m = cut_frame(s, 16, 3, lambda t, p: t[7] + 2 * p + 30,
+                                      traffic=header_at_reset)
+    recover(s, m, 16, wait=flush)
+
+    # Alone in vertical blanking, at the minimum length
+    s.configure(16, rows, 1, random_similarity(s.rng))
+    image = scene(s.rng, rows, 64, "random")
+    starts, period, end = s.frame(image, s.edge + 2, [HB_MIN] * (rows - 1))
+    s.idle_until(end + 10)
+    m = s.hold_reset(s.edge)
+    recover(s, m, 22)
+
+    # In a long packet whose payloads go on after the release
+    s.idle(6)
+    header = s.edge
+    s.header(15)
+    s.expect(header, "header", count=15)
+    for index in range(15):
+        s.payload((ADDRESS_CFA, ADDRESS_SIM_LO, ADDRESS_SIM_HI)[index % 3], (3, 0, 0)[index % 3])
+    m = s.hold_reset(header + 3)
+    s.refuse(m + model.RESET_RECOVERY, "write")
+    recover(s, m, 16, gap=5)
+
+    # At the last payload
+    s.idle(6)
+    header = s.edge
+    s.packet([(ADDRESS_SIM_HI, 0x11111111), (ADDRESS_CFA, 3), (ADDRESS_SIM_LO, 0x12345678)])
+    s.expect(header + 3, "write", address=ADDRESS_SIM_LO)
+    m = s.hold_reset(header + 3)
+    recover(s, m, 20)
+    s.idle(8)
+    return s
+
+
+def run_reset_release():
+    s = start_run("reset_release", 10)
+    recovery = model.RESET_RECOVERY
+
+    # Frame starts at m + 1, dropped, and at m + 2, taken with the default
+    # WIDTH, which the guard shows one row time later
+    starts, virtual, k, m = cut_frame(s, 16, 2, lambda t, p: t[2] + 5, rows_after=0)
+    for edge in (m + 1, m + recovery):
+        s.beats[edge] = Beat(1, 1, 1, 1, int(s.rng.integers(0, 1 << 40)))
+    s.refuse(m + 1, "frame_start")
+    s.expect(m + recovery, "frame_start", width=2040, height=6144, cfa=0)
+    for _ in range(40):
+        s.put(1, 0, 0, int(s.rng.integers(0, 1 << 40)))
+    s.idle_until(m + recovery + 2040 + 4)
+    s.packet([(ADDRESS_WIDTH, 16), (ADDRESS_HEIGHT, 8), (ADDRESS_CFA, 1)])
+    early = m + recovery + 2040 + HB_MIN - 1
+    s.idle_until(early)
+    s.put(1, 1, 1, 0)
+    s.expect(early, "row_drop", reason="guard")
+    image = scene(s.rng, 8, 64, "smooth")
+    starts, period, end = s.frame(image, early + 1, [32, 33, 34, 35, 36, 37, 38])
+    s.idle_until(end)
+
+    # Header at m + 1, dropped, so its payloads write nothing
+    s.configure(16, 8, 2, random_similarity(s.rng))
+    s.idle(8)
+    m = s.hold_reset(s.edge)
+    s.idle_until(m + 1)
+    s.refuse(m + 1, "header")
+    s.header(3)
+    s.payload(ADDRESS_CFA, 3)
+    s.payload(ADDRESS_SIM_LO, 0)
+    s.payload(ADDRESS_SIM_HI, 0)
+    for edge in range(m + recovery, m + recovery + 3):
+        s.refuse(edge, "write")
+    recover(s, m, 16, gap=3)
+
+    # Frame start sampled at k, taken and then cleared
+    starts, virtual, k, m = cut_frame(s, 16, 3, lambda t, p: t[0], style="smooth")
+    recover(s, m, 20, 1)
+
+    # Frame start at k + 2, dropped
+    starts, virtual, k, m = cut_frame(s, 20, 1, lambda t, p: t[0] - 2)
+    recover(s, m, 16)
+
+    # Two resets one high sample apart, with a frame start at the first edge that the
+    # first release allows, which the second reset clears
+    s.idle(6)
+    first = s.edge
+    second = first + model.RESET_MIN + 1
+    t0 = first + model.RESET_MIN + recovery
+    image = scene(s.rng, 3, 64, "random")
+    s.row(image[0], t0, sof=True)
+    s.expect(t0, "frame_start", width=2040, height=6144)
+    for r in (1, 2):
+        s.row(image[r], t0 + 48 * r)
+        s.expect(t0 + 48 * r, "row_drop", reason="outside frame")
+    s.hold_reset(first)
+    m = s.hold_reset(second)
+    recover(s, m, 24, 2)
+    s.idle(8)
+    return s
+
+
+def run_reset_start():
+    s = Stimulus("reset_start", 11)
+
+    # Minimum reset from the first edge, a frame start at m + 1 and a header at m + 2
+    s.reset(model.RESET_MIN)
+    m = s.edge
+    s.expect(m + model.RESET_RECOVERY, "release")
+    s.filler()
+    s.put(1, 1, 1, int(s.rng.integers(0, 1 << 40)))
+    s.refuse(m + 1, "frame_start")
+    s.expect(m + model.RESET_RECOVERY, "header", count=5)
+    s.configure(20, 8, 2, random_similarity(s.rng))
+    image = scene(s.rng, 8, 80, "smooth")
+    starts, period, end = s.frame(image, s.edge + 1, [32, 40, 33, 39, 34, 38, 35])
+
+    # Second frame configured during the flush
+    s.idle_until(starts[-1] + period + 40)
+    s.configure(16, 8, 1, random_similarity(s.rng))
+    image = scene(s.rng, 8, 64, "random")
+    starts, period, end = s.frame(image, end, [HB_MIN] * 7)
+    s.idle_until(end)
+    return s
+
+
 def run_gaps():
     s = start_run("gaps", 6)
 
@@ -615,6 +913,10 @@ BUILDERS = {
     "reset": run_reset,
     "gaps": run_gaps,
     "random": run_random,
+    "reset_rows": run_reset_rows,
+    "reset_flush": run_reset_flush,
+    "reset_release": run_reset_release,
+    "reset_start": run_reset_start,
 }
 
 
@@ -625,6 +927,7 @@ BUILDERS = {
 def generate(name, folder):
     started = time.perf_counter()
     stimulus = BUILDERS[name]()
+    check_reset_length(stimulus)
     result = model.simulate(stimulus.beats)
     check_events(stimulus, result)
     budget = EDGE_BUDGET.get(name, EDGE_BUDGET_OTHER)

@@ -16,6 +16,9 @@ module launceston_tb;
   localparam int WIDTH_MAX      = 2048;
   localparam int WIDTH_DEFAULT  = 2040;
   localparam int HEIGHT_MAX     = 16380;
+  localparam int LATENCY        = 28;
+  localparam int RESET_MIN      = 4;
+  localparam int RESET_RECOVERY = 2;
   localparam int REPORT_LIMIT   = 10;
 
   // ==========================================================================
@@ -216,6 +219,25 @@ module launceston_tb;
   int  frame_rows;
   int  idle_edges;
   bit  frame_needed;
+  int  quiet_end;
+  int  reset_low;
+
+  // A frame started at the first edge after the release, m + 2, outputs no
+  // earlier than four rows of the narrowest width and least blanking later.
+  localparam int FRAME_AFTER_RELEASE = RESET_RECOVERY + 4 * (WIDTH_MIN + BLANKING_MIN) + LATENCY;
+
+  // The stimulus may not hold a reset shorter than the specification's minimum
+  task automatic check_reset_length(input int edge_number);
+    if (!stimulus[edge_number][44]) begin
+      reset_low = reset_low + 1;
+    end
+    else begin
+      if (reset_low > 0 && reset_low < RESET_MIN)
+        report_error(edge_number, $sformatf("reset of %0d samples, shorter than the minimum of %0d",
+                                            reset_low, RESET_MIN));
+      reset_low = 0;
+    end
+  endtask
 
   function automatic bit reset_sampled(input int edge_number);
     if (edge_number < 0)
@@ -248,8 +270,13 @@ module launceston_tb;
       report_error(edge_number, "out_sol without out_valid");
     if (quiet && out_valid)
       report_error(edge_number, "out_valid during reset");
+    else if (out_valid && edge_number < quiet_end)
+      report_error(edge_number, $sformatf("out_valid %0d edges before a new frame can output after reset",
+                                          quiet_end - edge_number));
 
+    // A low sample at edge k puts the release at k + 1 or later
     if (cut) begin
+      quiet_end    = edge_number - 4 + 1 + FRAME_AFTER_RELEASE;
       frame_needed = 1'b1;
       if (row_open && !out_valid) begin
         row_open   = 1'b0;
@@ -394,6 +421,8 @@ module launceston_tb;
     frame_rows       = 0;
     idle_edges       = CASE_DEPTH;
     frame_needed     = 1'b1;
+    quiet_end        = 0;
+    reset_low        = 0;
     input_row        = -1;
     output_row       = -1;
     output_row_edge  = 0;
@@ -428,6 +457,7 @@ module launceston_tb;
       check_bus(edge_number);
       check_expected(edge_number);
       check_protocol(edge_number);
+      check_reset_length(edge_number);
       if (workload)
         measure_figures(edge_number);
       #(half_period - quarter_period);

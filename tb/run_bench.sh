@@ -23,12 +23,12 @@ while [ $# -gt 0 ]; do
   shift
 done
 
-tests=(workload borders blanking packets reset gaps random)
+tests=(workload borders blanking packets reset gaps random reset_rows reset_flush reset_release reset_start)
 if [ ${#selected[@]} -gt 0 ]; then
   tests=("${selected[@]}")
 fi
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 logs=$build/logs
 mkdir -p "$logs"
 passed=0
@@ -162,7 +162,10 @@ run_verilator() {
 # ============================================================================
 
 # Netlist simulations start from random states and from all ones, so the
-# runs are repeated from such starts on the RTL.
+# runs are repeated from such starts on the RTL. Each seed draws every
+# register and SRAM word of the design and the testbench afresh.
+start_seeds=(1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16)
+
 run_random_start() {
   local binary=$build/random_start/Vlaunceston_tb
   local start
@@ -174,7 +177,7 @@ run_random_start() {
   build_model "$build/random_start" "$logs/random_start_build.log" \
     --x-initial unique --x-assign unique "${sources[@]}" tb/launceston_tb.sv || return
 
-  for start in 1 2 3 ones; do
+  for start in "${start_seeds[@]}" ones; do
     for name in "${tests[@]}"; do
       log=$logs/random_start_${start}_$name.log
       started=$(now)

@@ -119,6 +119,15 @@ def make_faults(cases, out):
     replay[reset_edge + 6] |= 1 << VALID
     add("valid_in_reset", "reset", stimulus, quiet, replay, "out_valid during reset")
 
+    release_edge = next(edge for edge in range(reset_edge, len(stimulus)) if bit(stimulus[edge], RESET))
+    replay = list(expected)
+    replay[release_edge + 20] |= (1 << VALID) | (1 << SOL) | (1 << SOF)
+    add("valid_after_release", "reset", stimulus, quiet, replay, "before a new frame can output after reset")
+
+    short = list(stimulus)
+    short[release_edge - 1] |= 1 << RESET
+    add("short_reset", "reset", short, quiet, expected, "reset of 3 samples, shorter than the minimum of 4")
+
     frame_edge = next(edge for edge, _, sof in rows_of(expected) if sof and edge > reset_edge)
     replay = list(expected)
     replay[frame_edge] &= ~(1 << SOF)
