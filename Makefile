@@ -60,6 +60,14 @@ cases:
 bench:
 	tb/run_bench.sh
 
+# Every run again from random register and SRAM states, seeds 1 to 16 and all ones
+bench-random-start:
+	tb/run_bench.sh random-start
+
+# Broken cases that the testbench must fail
+bench-faults:
+	tb/run_bench.sh faults
+
 # ------------------------------------------------------------------------------
 # Timing of the synthesized netlist
 # ------------------------------------------------------------------------------
@@ -165,26 +173,155 @@ feed-points:
 # ------------------------------------------------------------------------------
 # Each timing view is written in a session of its own corner, from constraints
 # without the driving cells of the inputs.
-VIEWS_DIR := build/views
+VIEWS_DIR     := build/views
+VIEWS_CASES   := func_SS func_FF shift_SS shift_FF
+VIEWS_SDCS     = $(foreach case,$(VIEWS_CASES),$(VIEWS_DIR)/launceston_$(case).sdc)
+VIEWS_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-views_environment = FLOW_THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FINAL_DB)
+# $(call views_liberty,CORNER): the kit's cells and the SRAM at one corner
+views_liberty = $(foreach vt,RVT LVT SLVT, \
+    $(foreach group,AO OA SIMPLE,$(VIEWS_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+    $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(VIEWS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(VIEWS_LIB_DIR)/fakeram7_256x256.lib
+
+views_mode   = $(word 1,$(subst _, ,$(1)))
+views_corner = $(word 2,$(subst _, ,$(1)))
+views_sta    = sta -no_init -no_splash -threads 1 -exit
+
+views_environment = FLOW_THREADS=$(PNR_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FINAL_DB)
 
 views:
-	@for file in $(FINAL_DB) $(FINAL_GDS) $(PNR_DIR)/pd_pin_order.csv; do \
+	@for file in $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS); do \
 	    test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/launceston_views.sdc
 	$(views_environment) VIEWS_STEP=abstract VIEWS_CORNER=SS \
 	    $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/abstract.log)
+	FLOW_THREADS=$(PNR_THREADS) RC_DEF=$(FINAL_DEF) RC_SPEF=$(VIEWS_DIR)/launceston.spef \
+	    $(OPENROAD) -no_init -no_splash -exit flow/rc_extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
 	$(views_environment) VIEWS_STEP=timing VIEWS_CORNER=SS \
 	    $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/timing_SS.log)
 	$(views_environment) VIEWS_STEP=timing VIEWS_CORNER=FF \
 	    $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/timing_FF.log)
+	$(MAKE) --no-print-directory -j $(THREADS) $(VIEWS_SDCS)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/launceston.gds
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
-	cp $(PNR_DIR)/pd_pin_order.csv $(VIEWS_DIR)/launceston_pd_pin_order.csv
 	ls -l $(VIEWS_DIR)
+
+# Hand-off constraints of one mode and corner, with the port budgets' reference
+# pin resolved to its measured clock arrival
+$(VIEWS_SDCS): $(VIEWS_DIR)/launceston_%.sdc: $(VIEWS_DIR)/launceston.v $(VIEWS_DIR)/launceston.spef \
+    $(FUNC_SDC) $(SHIFT_SDC) scripts/handoff_sdc.tcl
+	VIEWS_LIBERTY="$(call views_liberty,$(call views_corner,$*))" VIEWS_NETLIST=$(VIEWS_DIR)/launceston.v \
+	    VIEWS_SPEF=$(VIEWS_DIR)/launceston.spef VIEWS_CORNER=$(call views_corner,$*) VIEWS_MODE=$(call views_mode,$*) \
+	    VIEWS_SDC=constraints/launceston_$(call views_mode,$*).sdc VIEWS_HANDOFF_SDC=$@ \
+	    $(views_sta) scripts/handoff_sdc.tcl > $(VIEWS_DIR)/handoff_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/handoff_$*.log; rm -f $@; exit 1; }
+	grep "^handoff_sdc $(call views_mode,$*) " $(VIEWS_DIR)/handoff_$*.log
+
+# Release copies, committed with the generator
+RELEASE_VIEWS := launceston.lef launceston_SS.lib launceston_FF.lib launceston_pd_pin_order.csv
+
+views-release:
+	@for file in $(RELEASE_VIEWS); do \
+	    test -f $(VIEWS_DIR)/$$file || { echo "views-release: $(VIEWS_DIR)/$$file is missing"; exit 1; }; done
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(RELEASE_VIEWS)) views/
+
+# ------------------------------------------------------------------------------
+# Timing of the hand-off views
+# ------------------------------------------------------------------------------
+# The block, flat from its netlist and SPEF, is timed in each mode and corner
+# once with the project's constraints and once with the hand-off constraints,
+# and the worst slack of each interface must agree within 1 ps.
+# VIEWS_SIGNOFF_REPORT names a sign-off report.json to hold them against too.
+VIEWS_TIMING_DIR     = $(VIEWS_DIR)/timing
+VIEWS_SIGNOFF_REPORT ?=
+VIEWS_FIGURES        = $(foreach case,$(VIEWS_CASES),$(VIEWS_TIMING_DIR)/$(case)_project.txt \
+                           $(VIEWS_TIMING_DIR)/$(case)_handoff.txt)
+
+views_flat = VIEWS_LIBERTY="$(call views_liberty,$(call views_corner,$(1)))" \
+    VIEWS_NETLIST=$(VIEWS_DIR)/launceston.v VIEWS_SPEF=$(VIEWS_DIR)/launceston.spef
+
+$(VIEWS_TIMING_DIR)/%_project.txt: $(VIEWS_DIR)/launceston.v $(VIEWS_DIR)/launceston.spef $(FUNC_SDC) $(SHIFT_SDC) \
+    scripts/views_timing.tcl
+	@mkdir -p $(dir $@)
+	$(call views_flat,$*) VIEWS_SDC=constraints/launceston_$(call views_mode,$*).sdc VIEWS_FIGURES=$@.part \
+	    $(views_sta) scripts/views_timing.tcl > $(VIEWS_TIMING_DIR)/$*_project.log 2>&1 \
+	    || { tail -20 $(VIEWS_TIMING_DIR)/$*_project.log; exit 1; }
+	mv $@.part $@
+
+$(VIEWS_TIMING_DIR)/%_handoff.txt: $(VIEWS_DIR)/launceston_%.sdc $(VIEWS_DIR)/launceston.spef scripts/views_timing.tcl
+	@mkdir -p $(dir $@)
+	$(call views_flat,$*) VIEWS_SDC=$< VIEWS_STANDALONE=1 VIEWS_FIGURES=$@.part \
+	    $(views_sta) scripts/views_timing.tcl > $(VIEWS_TIMING_DIR)/$*_handoff.log 2>&1 \
+	    || { tail -20 $(VIEWS_TIMING_DIR)/$*_handoff.log; exit 1; }
+	mv $@.part $@
+
+views-timing:
+	$(MAKE) --no-print-directory -j $(THREADS) $(VIEWS_FIGURES)
+	python3 scripts/views_compare.py timing $(VIEWS_TIMING_DIR) $(VIEWS_CASES) \
+	    $(if $(VIEWS_SIGNOFF_REPORT),--signoff $(VIEWS_SIGNOFF_REPORT))
+
+# The comparison must fail on hand-off constraints whose phase-detect output
+# budget was raised from 330 to 340 ps. That leaves the block's worst slack as
+# it is and moves only the bus output's.
+VIEWS_BAD_DIR = $(VIEWS_TIMING_DIR)/bad
+
+views-timing-bad: $(VIEWS_TIMING_DIR)/func_SS_project.txt
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)
+	sed 's/-max \[expr {330\.0 /-max [expr {340.0 /' $(VIEWS_DIR)/launceston_func_SS.sdc \
+	    > $(VIEWS_BAD_DIR)/launceston_func_SS.sdc
+	grep -q "340\.0" $(VIEWS_BAD_DIR)/launceston_func_SS.sdc || { echo "views-timing-bad: no budget changed"; exit 1; }
+	cp $(VIEWS_TIMING_DIR)/func_SS_project.txt $(VIEWS_BAD_DIR)/
+	$(call views_flat,func_SS) VIEWS_SDC=$(VIEWS_BAD_DIR)/launceston_func_SS.sdc VIEWS_STANDALONE=1 \
+	    VIEWS_FIGURES=$(VIEWS_BAD_DIR)/func_SS_handoff.txt \
+	    $(views_sta) scripts/views_timing.tcl > $(VIEWS_BAD_DIR)/func_SS_handoff.log 2>&1 \
+	    || { tail -20 $(VIEWS_BAD_DIR)/func_SS_handoff.log; exit 1; }
+	status=0; python3 scripts/views_compare.py timing $(VIEWS_BAD_DIR) func_SS > $(VIEWS_BAD_DIR)/compare.log \
+	    || status=$$?; cat $(VIEWS_BAD_DIR)/compare.log; \
+	test $$status -eq 1 && grep -q "^FAIL func SS setup bus_out:" $(VIEWS_BAD_DIR)/compare.log \
+	    && echo "views-timing-bad: the comparison failed as it must"
+
+# ------------------------------------------------------------------------------
+# Port budgets of the timing views
+# ------------------------------------------------------------------------------
+# Each timing view stands as one cell in a wrapper with the specification's
+# budgets, setup at SS and hold at FF, and the worst slack of each interface
+# must agree with the flat block's within 5 ps.
+VIEWS_MODEL_DIR = $(VIEWS_DIR)/model
+
+# $(call views_model,CORNER,LIBERTY,FIGURES)
+views_model = VIEWS_LIBERTY=$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz VIEWS_MODEL=$(2) \
+    VIEWS_WRAPPER_DIR=$(dir $(3)) VIEWS_SDC=$(VIEWS_DIR)/launceston_func_$(1).sdc VIEWS_FIGURES=$(3) \
+    $(views_sta) scripts/views_timing.tcl > $(3:.txt=.log) 2>&1 || { tail -20 $(3:.txt=.log); exit 1; }
+
+$(VIEWS_MODEL_DIR)/%/figures.txt: $(VIEWS_DIR)/launceston_%.lib $(VIEWS_DIR)/launceston_func_%.sdc \
+    scripts/views_timing.tcl
+	@mkdir -p $(dir $@)
+	$(call views_model,$*,$<,$@)
+
+views-model: $(VIEWS_MODEL_DIR)/SS/figures.txt $(VIEWS_MODEL_DIR)/FF/figures.txt \
+    $(VIEWS_TIMING_DIR)/func_SS_project.txt $(VIEWS_TIMING_DIR)/func_FF_project.txt
+	python3 scripts/views_compare.py model $(VIEWS_MODEL_DIR)/SS/figures.txt $(VIEWS_TIMING_DIR)/func_SS_project.txt \
+	    $(VIEWS_MODEL_DIR)/FF/figures.txt $(VIEWS_TIMING_DIR)/func_FF_project.txt
+
+# The comparison must fail when the SS view stands in for the FF view.
+views-model-bad: $(VIEWS_MODEL_DIR)/SS/figures.txt $(VIEWS_TIMING_DIR)/func_SS_project.txt \
+    $(VIEWS_TIMING_DIR)/func_FF_project.txt
+	rm -rf $(VIEWS_MODEL_DIR)/bad
+	mkdir -p $(VIEWS_MODEL_DIR)/bad
+	$(call views_model,FF,$(VIEWS_DIR)/launceston_SS.lib,$(VIEWS_MODEL_DIR)/bad/figures.txt)
+	status=0; python3 scripts/views_compare.py model $(VIEWS_MODEL_DIR)/SS/figures.txt \
+	    $(VIEWS_TIMING_DIR)/func_SS_project.txt $(VIEWS_MODEL_DIR)/bad/figures.txt \
+	    $(VIEWS_TIMING_DIR)/func_FF_project.txt > $(VIEWS_MODEL_DIR)/bad/compare.log || status=$$?; \
+	cat $(VIEWS_MODEL_DIR)/bad/compare.log; \
+	test $$status -eq 1 && grep -q "^FAIL .* hold:" $(VIEWS_MODEL_DIR)/bad/compare.log \
+	    && echo "views-model-bad: the comparison failed as it must"
+
+.PHONY: views views-release views-timing views-timing-bad views-model views-model-bad
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -197,12 +334,11 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff-early
 
 # The whole run reads the files that [files] names, the routed layout after
-# the ECO and its GDS.
-signoff-whole:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# the ECO and its GDS. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
-signoff-record:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+signoff-whole:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # $(call run_steps,STEPS): every step runs, so that one run shows all that
 # fails, and the last line counts them.
@@ -226,7 +362,8 @@ PROJECT_CHECKS := $(OWN_CHECKS)
 
 # Everything from the RTL to the GDS, the ECO included, then the whole
 # sign-off run and the project's own checks. Outside CI.
-SIGNOFF_STEPS := synth layout signoff-whole check-floorplan check-flow equiv-final $(PROJECT_CHECKS)
+SIGNOFF_STEPS := synth layout views views-timing views-model signoff-whole check-floorplan check-flow equiv-final bench-random-start \
+    $(PROJECT_CHECKS)
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS))
@@ -234,8 +371,8 @@ signoff:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := check-function synth layout check-flow check-flow-bad equiv-final early check-floorplan \
-    $(PROJECT_CHECKS)
+CI_STEPS := check-function bench-random-start synth layout check-flow check-flow-bad equiv-final early \
+    check-floorplan $(PROJECT_CHECKS)
 
 ci:
 	@$(call run_steps,$(CI_STEPS))
@@ -244,6 +381,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/signoff-function build/signoff-early \
 	    $(REPORT_DIR) $(BAD_REPORT_DIR) $(VIEWS_DIR)
 
-.PHONY: cases bench synth-timing place layout check-floorplan equiv-placed equiv-final report-layout \
-    check-flow check-flow-bad feed-points views check-function early signoff-whole signoff-record \
+.PHONY: cases bench bench-random-start bench-faults synth-timing place layout check-floorplan equiv-placed equiv-final report-layout \
+    check-flow check-flow-bad feed-points views check-function early signoff-whole \
     signoff ci clean

@@ -1,0 +1,152 @@
+# ==============================================================================
+# views_timing.tcl
+# Worst slack by interface of the hand-off views
+# ==============================================================================
+#
+# sta -no_init -exit scripts/views_timing.tcl, with VIEWS_LIBERTY, VIEWS_SDC and
+# VIEWS_FIGURES (written) in the environment, and either
+#   VIEWS_NETLIST and VIEWS_SPEF: the routed block, flat
+#   VIEWS_MODEL and VIEWS_WRAPPER_DIR: the block's timing view as one cell of a
+#   wrapper, with the specification's budgets
+# VIEWS_STANDALONE=1 fails the run when the constraints load the sign-off helper.
+
+foreach library $::env(VIEWS_LIBERTY) {
+    read_liberty $library
+}
+
+# Interfaces
+set interfaces {
+    pixel_in  from {in_valid in_sof in_sol in_data[*] rst_n}
+    bayer_out to   {out_valid out_sof out_sol out_data[*]}
+    bus_in    from {pd_in[*]}
+    bus_out   to   {pd_out[*]}
+    scan_in   from {scan_en scan_in[*]}
+    scan_out  to   {scan_out[*]}
+}
+
+# ------------------------------------------------------------------------------
+# Block as a cell
+# ------------------------------------------------------------------------------
+if {[info exists ::env(VIEWS_MODEL)] && $::env(VIEWS_MODEL) ne ""} {
+    read_liberty $::env(VIEWS_MODEL)
+    set work $::env(VIEWS_WRAPPER_DIR)
+    file mkdir $work
+    set cell [lindex [get_lib_cells */launceston] 0]
+    if {$cell eq ""} {
+        puts "views_timing: $::env(VIEWS_MODEL) has no cell launceston"
+        exit 2
+    }
+
+    # Wrapper
+    # Every port of the cell is a port of the wrapper, buses at their width.
+    set widths [dict create]
+    foreach pin [get_lib_pins -of_objects $cell] {
+        set name [get_name $pin]
+        set bit -1
+        regexp {^(\w+)\[(\d+)\]$} $name -> name bit
+        set direction [get_property $pin direction]
+        set width [expr {[dict exists $widths $name] ? max([lindex [dict get $widths $name] 1], $bit + 1) : $bit + 1}]
+        dict set widths $name [list $direction $width]
+    }
+    set declarations {}
+    set connections {}
+    dict for {name entry} $widths {
+        lassign $entry direction width
+        set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
+        lappend declarations "    $direction $range$name;"
+        lappend connections "        .$name\($name\)"
+    }
+    set wrapper [open $work/launceston_wrapper.v w]
+    puts $wrapper "module launceston_wrapper ([join [dict keys $widths] {, }]);"
+    puts $wrapper [join $declarations "\n"]
+    puts $wrapper "    launceston block (\n[join $connections ",\n"]\n    );"
+    puts $wrapper "endmodule"
+    close $wrapper
+    read_verilog $work/launceston_wrapper.v
+    link_design launceston_wrapper
+
+    # Budgets
+    # The wrapper's clock port drives the block's clock pin. The top clocks its
+    # own registers at the block's register arrival, so the specification's
+    # budgets count from the arrival that the block's hand-off constraints give
+    # for this corner. The view's clock-to-output arcs are nominal, while its
+    # setup and hold arcs carry the derates already, so the top's 5% derates
+    # apply to the cell as to any other and leave its checks alone.
+    set handoff [open $::env(VIEWS_SDC) r]
+    set handoff_text [read $handoff]
+    close $handoff
+    if {![regexp -line {^set clock_arrival_late\s+([-0-9.]+)} $handoff_text -> late]
+        || ![regexp -line {^set clock_arrival_early\s+([-0-9.]+)} $handoff_text -> early]} {
+        puts "views_timing: $::env(VIEWS_SDC) gives no clock arrival"
+        exit 2
+    }
+    set sdc [open $work/launceston_wrapper.sdc w]
+    puts $sdc [join [list \
+        "create_clock -name pix_clk -period 666.6 \[get_ports pix_clk\]" \
+        "set_clock_uncertainty -setup 20.0 \[get_clocks pix_clk\]" \
+        "set_clock_uncertainty -hold   8.0 \[get_clocks pix_clk\]" \
+        "set_propagated_clock \[get_clocks pix_clk\]" \
+        "set_timing_derate -early 0.95 -cell_delay" \
+        "set_timing_derate -late  1.05 -cell_delay" \
+        "set_timing_derate -early 0.95 -net_delay" \
+        "set_timing_derate -late  1.05 -net_delay" \
+        "set_case_analysis 0 \[get_ports scan_en\]" \
+        "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[all_inputs\]" \
+        "set_load 4.0 \[all_outputs\]" \
+        "set_input_delay  -clock pix_clk -max [format %.3f [expr {300.0 + $late}]] \[get_ports {in_valid in_sof in_sol in_data\[*\] rst_n}\]" \
+        "set_input_delay  -clock pix_clk -min [format %.3f [expr {0.0 + $early}]] \[get_ports {in_valid in_sof in_sol in_data\[*\] rst_n}\]" \
+        "set_output_delay -clock pix_clk -max [format %.3f [expr {270.0 - $late}]] \[get_ports {out_valid out_sof out_sol out_data\[*\]}\]" \
+        "set_output_delay -clock pix_clk -min [format %.3f [expr {0.0 - $early}]] \[get_ports {out_valid out_sof out_sol out_data\[*\]}\]" \
+        "set_input_delay  -clock pix_clk -max [format %.3f [expr {350.0 + $late}]] \[get_ports {pd_in\[*\]}\]" \
+        "set_input_delay  -clock pix_clk -min [format %.3f [expr {0.0 + $early}]] \[get_ports {pd_in\[*\]}\]" \
+        "set_output_delay -clock pix_clk -max [format %.3f [expr {330.0 - $late}]] \[get_ports {pd_out\[*\]}\]" \
+        "set_output_delay -clock pix_clk -min [format %.3f [expr {0.0 - $early}]] \[get_ports {pd_out\[*\]}\]"] "\n"]
+    close $sdc
+    read_sdc $work/launceston_wrapper.sdc
+
+# ------------------------------------------------------------------------------
+# Routed block, flat
+# ------------------------------------------------------------------------------
+} else {
+    read_verilog $::env(VIEWS_NETLIST)
+    link_design launceston
+    read_spef $::env(VIEWS_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
+    if {[info exists ::env(VIEWS_STANDALONE)] && $::env(VIEWS_STANDALONE)
+        && [info commands at_mean_arrival] ne ""} {
+        puts "views_timing: $::env(VIEWS_SDC) loads the sign-off helper"
+        exit 2
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+# One line for each check and interface, in ps, or 'none' where no
+# constrained path runs.
+proc worst_of {direction ports side} {
+    set ends [find_timing_paths -$direction [get_ports $ports] -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1]
+    set worst none
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set figures [open $::env(VIEWS_FIGURES) w]
+puts $figures "sdc $::env(VIEWS_SDC)"
+foreach {check side} {setup max hold min} {
+    puts $figures [format "%s all %.3f" $check [worst_slack -$side]]
+    foreach {interface direction ports} $interfaces {
+        set worst [worst_of $direction $ports $side]
+        puts $figures [format "%s %s %s" $check $interface \
+            [expr {$worst eq "none" ? "none" : [format %.3f $worst]}]]
+    }
+}
+close $figures
+puts "views_timing: wrote $::env(VIEWS_FIGURES)"
