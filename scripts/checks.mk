@@ -67,6 +67,20 @@ check-scan-shift:
 check-reset-x:
 	@$(call judged,reset_netlist,scripts/reset_netlist.sh $(CHECKS_NETLIST) $(CHECKS_DIR)/reset_x/design)
 
+# ------------------------------------------------------------------------------
+# Worst path of each class
+# ------------------------------------------------------------------------------
+# A report for the run records, setup at SS and hold at FF in functional
+# mode. A class that matches no path fails the step.
+class-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in SS FF; do \
+	    CLASS_DEF=$(CHECKS_DEF) CLASS_SPEF=$(CHECKS_SPEF) CLASS_SDC=constraints/launceston_func.sdc \
+	        CLASS_CORNER=$$corner CLASS_SETTINGS=flow/settings.tcl $(openroad_check) scripts/class_paths.tcl \
+	        > $(CHECKS_DIR)/class_paths_$$corner.log 2>&1 || { tail -5 $(CHECKS_DIR)/class_paths_$$corner.log; exit 1; }; \
+	    grep -v '^\[' $(CHECKS_DIR)/class_paths_$$corner.log; \
+	done
+
 CHECK_STEPS := check-chains check-pd check-vt check-skew check-scan-shift check-reset-x
 
 checks:
@@ -130,5 +144,5 @@ CHECK_BAD_STEPS := $(addsuffix -bad,$(CHECK_STEPS))
 checks-bad:
 	@$(call run_steps,$(CHECK_BAD_STEPS))
 
-.PHONY: check-chains check-pd check-vt check-skew check-scan-shift check-reset-x checks checks-faults \
+.PHONY: class-paths check-chains check-pd check-vt check-skew check-scan-shift check-reset-x checks checks-faults \
     $(CHECK_BAD_STEPS) checks-bad
