@@ -12,8 +12,8 @@ hook before_repair
 set block [ord::get_db_block]
 
 # Parasitics
-# The routing stage's own extraction of the routed design, which the ECO's
-# inputs fix. Reading it leaves the wires as they are.
+# The routing stage's own extraction of the routed design. Reading it leaves
+# the wires as they are.
 source [file join [file dirname [info script]] extract.tcl]
 set spef $::env(FLOW_ROUTED_SPEF)
 puts "parasitics from $spef"
@@ -94,6 +94,55 @@ proc detoured_nets {} {
     return $found
 }
 
+# Edit bookkeeping
+# Only new and resized cells move in legalizing, the rest are locked. A net
+# whose signature changed loses its wire and is routed again.
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc legalize_new_cells {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc unroute_touched_nets {before} {
+    set block [ord::get_db_block]
+    set touched 0
+    dict for {name pins} [net_signatures] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
+    }
+    return $touched
+}
+
+proc route_touched_nets {} {
+    global signal_layers top_layer drc_report
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer $top_layer \
+        -output_drc $drc_report -verbose 1
+    puts "router violations: [count_router_violations $drc_report]"
+}
+
 # Rounds
 # Each round reroutes the detoured nets of failing paths, repairs slew,
 # setup and hold only where they miss their margins, routes the touched nets
@@ -103,10 +152,7 @@ remove_fillers
 set drc_report $::env(FLOW_REPORTS)/6_eco_drc.rpt
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set before [net_signatures]
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
+    set masters [cell_masters]
 
     # Edits
     global_route -start_incremental
@@ -121,40 +167,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[worst_slack -min] < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
-
-    # Only new and resized cells move in legalizing, the rest are locked.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Touched nets
-    set touched 0
-    dict for {name pins} [net_signatures] {
-        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr touched
-        }
-    }
-    puts "ECO round $round: $touched nets touched"
+    legalize_new_cells $masters
+    puts "ECO round $round: [unroute_touched_nets $before] nets touched"
     global_route -end_incremental
 
     # Route
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer $top_layer \
-        -output_drc $drc_report -verbose 1
-    puts "router violations: [count_router_violations $drc_report]"
+    route_touched_nets
     extract_routed_parasitics $::env(FLOW_RESULTS)/launceston.final.spef
 
     set setup_before $setup_worst
@@ -167,6 +185,38 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         break
     }
 }
+
+# Slew and hold on sign-off's extraction
+# The rounds above time on the router's own extraction, which reads hold at
+# FF up to 7.1 ps better than sign-off's. The last rounds repair slew, then
+# setup and hold where they miss their margins, on sign-off's extraction,
+# so that only the few pins that it reads short get new cells. A round that
+# changes no net ends them.
+extract_like_signoff $::env(FLOW_RESULTS)/launceston.final.spef
+for {set round 1} {$round <= $eco_signoff_rounds} {incr round} {
+    puts [format "ECO sign-off round %d: worst setup %.1f ps, hold %.1f ps before" \
+        $round [worst_slack -max] [worst_slack -min]]
+    set before [net_signatures]
+    set masters [cell_masters]
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin
+    if {[worst_slack -max] < $eco_signoff_setup_margin} {
+        repair_timing -setup -setup_margin $eco_signoff_setup_margin
+    }
+    if {[worst_slack -min] < $eco_signoff_hold_margin} {
+        repair_timing -hold -hold_margin $eco_signoff_hold_margin -setup_margin $eco_signoff_setup_margin
+    }
+    legalize_new_cells $masters
+    set touched [unroute_touched_nets $before]
+    puts "ECO sign-off round $round: $touched nets touched"
+    global_route -end_incremental
+    if {!$touched} {
+        break
+    }
+    route_touched_nets
+    extract_like_signoff $::env(FLOW_RESULTS)/launceston.final.spef
+}
+puts [format "ECO: worst setup %.1f ps, hold %.1f ps on sign-off's extraction" [worst_slack -max] [worst_slack -min]]
 
 # Fill and the final views
 check_antennas -report_file $::env(FLOW_REPORTS)/6_eco_antenna.rpt

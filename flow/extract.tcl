@@ -19,6 +19,21 @@ proc extract_routed_parasitics {spef} {
     time_with_parasitics $spef
 }
 
+# Parasitics in the sign-off extractor
+# The routed DEF goes to the extractor that sign-off runs, in a session of
+# its own, and the design is timed on its SPEF.
+set extract_script [file join [file dirname [info script]] rc_extract.tcl]
+proc extract_like_signoff {spef} {
+    global extract_script
+    set def [file rootname $spef].extract.def
+    write_def $def
+    exec env FLOW_THREADS=$::env(FLOW_THREADS) RC_DEF=$def RC_SPEF=$spef \
+        $::env(FLOW_EXTRACTOR) -no_init -no_splash -exit \
+        $extract_script > [file rootname $spef].extract.log 2>@1
+    file delete $def
+    time_with_parasitics $spef
+}
+
 # Port budgets on extracted wires
 # The budgets count from the register nearest the mean clock arrival, chosen
 # when the constraints are read. They are read again once the parasitics

@@ -113,16 +113,17 @@ route-run:
 # ------------------------------------------------------------------------------
 # ECO on the routed design
 # ------------------------------------------------------------------------------
-# The ECO times the routed design on the routing stage's own extraction, so
-# that its result follows from the committed files alone.
-ECO_INPUTS = $(PNR_DIR)/5_route.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow/eco.tcl flow/extract.tcl
+# The ECO's last round times the routed design on the extraction that
+# sign-off runs.
+ECO_INPUTS = $(PNR_DIR)/5_route.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow/eco.tcl flow/extract.tcl \
+    flow/rc_extract.tcl
 
 eco: route
 	@$(call stamped,$(PNR_DIR)/6_final.sha256,$(ECO_INPUTS),$(PNR_DIR)/6_final.odb,$(MAKE) --no-print-directory eco-run)
 
 eco-run:
 	$(layout_environment) $(late_environment) FLOW_DB_IN=$(PNR_DIR)/5_route.odb \
-	    FLOW_ROUTED_SPEF=$(PNR_DIR)/launceston.routed.spef \
+	    FLOW_ROUTED_SPEF=$(PNR_DIR)/launceston.routed.spef FLOW_EXTRACTOR=$(OPENROAD) \
 	    $(call layout_run,flow/eco.tcl,$(PNR_REPORTS)/6_eco.log)
 	grep -h "^ECO\|^router violations" $(PNR_REPORTS)/6_eco.log
 	sed -n '/^==== eco figures/,/^Design area/p' $(PNR_REPORTS)/6_eco.log
