@@ -140,7 +140,12 @@ if {[info exists ::env(REPORT_LAYOUT)] && $::env(REPORT_LAYOUT)} {
     fact signal_nets $signal_nets
     fact unrouted_nets $unrouted
 
-    # Parasitics for every session of this layout
+    # Parasitics for every session of this layout, with the cut resistances
+    # that the flow and sign-off give the vias
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $via_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $::env(REPORT_SPEF)
