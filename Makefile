@@ -362,7 +362,7 @@ PROJECT_CHECKS := $(OWN_CHECKS)
 
 # Everything from the RTL to the GDS, the ECO included, then the whole
 # sign-off run and the project's own checks. Outside CI.
-SIGNOFF_STEPS := synth layout views views-timing views-model signoff-whole check-floorplan check-flow equiv-final bench-random-start \
+SIGNOFF_STEPS := synth layout views views-timing signoff-whole check-floorplan check-flow equiv-final bench-random-start \
     class-paths $(PROJECT_CHECKS)
 
 signoff:

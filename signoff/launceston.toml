@@ -56,3 +56,20 @@ input_ns  = [0.0, 0.300]
 name      = ["scan_out"]
 modes     = ["func"]
 output_ns = [0.0, 0.270]
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The release's abstract, timing views and pin order in views/ are copies of
+# those that make views writes to build/views.
+[[rebuilt]]
+committed = "views/launceston.lef"
+built     = "build/views/launceston.lef"
+
+[[rebuilt]]
+committed = "views/launceston_*.lib"
+built     = "build/views/launceston_*.lib"
+
+[[rebuilt]]
+committed = "views/launceston_pd_pin_order.csv"
+built     = "build/views/launceston_pd_pin_order.csv"
