@@ -38,6 +38,10 @@ stamp among them, so no stamp rests on names or dates.
 The working build of commit 0b7f311 at 8 threads gave the same final DEF as
 the working build of 45ea8fc, which had also run at 8 threads (SHA-256
 ``600ba498...``), so the thread count alone explains the earlier difference.
+Sign-off's slack check on that layout gave exactly the figures of the run
+record Recorded Sign-off after the Slew Repair (hold at FF -2.126 ps on 15
+endpoints), so that record read a layout built at 8 threads, while CI's
+routed-layout check of the same commit had read one built at 4.
 
 After the ECO of commit eaa2c16, the working build and ``make signoff`` in a
 fresh clone of commit 19f47ad built the same files byte for byte. The
