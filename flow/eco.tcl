@@ -188,15 +188,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
 # Slew and hold on sign-off's extraction
 # The rounds above time on the router's own extraction, which reads hold at
-# FF up to 7.1 ps better than sign-off's. The last rounds repair slew, then
+# FF up to 7.1 ps better than sign-off's. The last round repairs slew, then
 # setup and hold where they miss their margins, on sign-off's extraction,
-# so that only the few pins that it reads short get new cells. A round that
-# changes no net ends them.
-# Registers keep their size here. An output port register that setup repair
-# had upsized in these rounds found no room beside its port and was legalized
-# 67 um away, where its clock pin broke the clock slew limit.
-set registers [get_cells -filter "is_sequential == true"]
-set_dont_touch $registers
+# so that only the few pins that it reads short get new cells.
 extract_like_signoff $::env(FLOW_RESULTS)/launceston.final.spef
 for {set round 1} {$round <= $eco_signoff_rounds} {incr round} {
     puts [format "ECO sign-off round %d: worst setup %.1f ps, hold %.1f ps before" \
@@ -222,7 +216,6 @@ for {set round 1} {$round <= $eco_signoff_rounds} {incr round} {
     extract_like_signoff $::env(FLOW_RESULTS)/launceston.final.spef
 }
 puts [format "ECO: worst setup %.1f ps, hold %.1f ps on sign-off's extraction" [worst_slack -max] [worst_slack -min]]
-unset_dont_touch $registers
 
 # Fill and the final views
 check_antennas -report_file $::env(FLOW_REPORTS)/6_eco_antenna.rpt

@@ -118,17 +118,19 @@ set filler_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_
 # The setup margin is the one that sign-off's reading should keep. Hold
 # keeps 3 ps on the router's extraction, since a margin of 8 ps, which would
 # cover its gap to sign-off's, put 3,097 hold buffers into one round that the
-# router could not finish. The last rounds repair slew, setup and hold on
+# router could not finish. A last round repairs slew, setup and hold on
 # sign-off's extraction, where the ECO's timer read worst hold at FF as
 # sign-off did and worst setup at SS 1.6 ps better, because each session
-# takes its own register as the mean clock arrival. They keep 2 ps of hold
-# and 4 ps of setup, and a hold buffer must leave setup its 4 ps. Rerouting
-# moves setup by several picoseconds a round, so up to four rounds run.
+# takes its own register as the mean clock arrival. It keeps 2 ps of hold
+# and 4 ps of setup, and a hold buffer must leave setup its 4 ps. One such
+# round runs: in further rounds the reroutes moved setup by up to 220 ps,
+# and one register that setup repair upsized was legalized 67 um from its
+# port, where its clock pin broke the clock slew limit.
 set eco_setup_margin         15.0
 set eco_hold_margin           3.0
 set eco_signoff_hold_margin   2.0
 set eco_signoff_setup_margin  4.0
-set eco_signoff_rounds        4
+set eco_signoff_rounds        1
 
 # A routed net counts as detoured when its wire exceeds both the length and
 # the multiple of its pins' span below.
