@@ -140,7 +140,9 @@ proc route_touched_nets {} {
     global signal_layers top_layer drc_report
     detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer $top_layer \
         -output_drc $drc_report -verbose 1
-    puts "router violations: [count_router_violations $drc_report]"
+    set violations [count_router_violations $drc_report]
+    puts "router violations: $violations"
+    return $violations
 }
 
 # Rounds
@@ -212,7 +214,11 @@ for {set round 1} {$round <= $eco_signoff_rounds} {incr round} {
     if {!$touched} {
         break
     }
-    route_touched_nets
+    # The router takes the marked spots again until they are clean.
+    set violations [route_touched_nets]
+    for {set pass 1} {$violations && $pass <= 3} {incr pass} {
+        set violations [route_touched_nets]
+    }
     extract_like_signoff $::env(FLOW_RESULTS)/launceston.final.spef
 }
 puts [format "ECO: worst setup %.1f ps, hold %.1f ps on sign-off's extraction" [worst_slack -max] [worst_slack -min]]
