@@ -12,32 +12,61 @@ Launceston-RMS Integration Notes
 ``launceston`` is a hardened ASAP7 block of 345.06 by 172.53 um with sixteen
 SRAM macros, placed once on the die. Its signals and its clock route on M1 to
 M7, and its supply pins are M7 straps. M8 and M9 over the block are free for
-the top's grid and the top's own wiring. The block is not yet signed off
-(section 8).
+the top's grid and the top's own wiring. The block is signed off (section 8).
 
 The hand-off views are written by ``make views`` into ``build/views`` from the
-routed layout after the ECO. They are listed below.
+final database of the routed layout after the ECO. The abstract, the two
+timing views and the pin order are also committed in ``views/`` as the
+release views. Each of them carries a first line that marks it as generated
+by ``make views``, and sign-off compares the committed copies with the ones
+that ``make signoff`` builds before its whole run. The GDS, the netlist,
+the parasitics and the constraints are built and never committed. The files
+are listed below.
 
-===================================  ========================================================
-File                                 Content
-===================================  ========================================================
-``launceston.gds``                   Layout, with the kit's cells as instances
-``launceston.lef``                   Abstract with pins, supply straps and obstructions
-``launceston_SS.lib``                Timing view at SS, 0.63 V, 100 C
-``launceston_FF.lib``                Timing view at FF
-``launceston.v``                     Scan-inserted netlist, without taps, fillers and decaps
-``launceston.spef``                  Parasitics of the routed wires
-``launceston_func.sdc``              Constraints of the functional mode
-``launceston_shift.sdc``             Constraints of the scan shift mode
-``launceston_pd_pin_order.csv``      Phase-detect pin order (section 5)
-===================================  ========================================================
+===================================  ========================================================  ==========
+File                                 Content                                                   In views/
+===================================  ========================================================  ==========
+``launceston.gds``                   Layout, with the kit's cells as instances                 No
+``launceston.lef``                   Abstract with pins, supply straps and obstructions        Yes
+``launceston_SS.lib``                Timing view at SS, 0.63 V, 100 C                          Yes
+``launceston_FF.lib``                Timing view at FF                                         Yes
+``launceston.v``                     Scan-inserted netlist, without taps, fillers and decaps   No
+``launceston.spef``                  Parasitics of the routed wires                            No
+``launceston_func_SS.sdc``           Hand-off constraints, functional mode at SS               No
+``launceston_func_FF.sdc``           Hand-off constraints, functional mode at FF               No
+``launceston_shift_SS.sdc``          Hand-off constraints, scan shift mode at SS               No
+``launceston_shift_FF.sdc``          Hand-off constraints, scan shift mode at FF               No
+``launceston_pd_pin_order.csv``      Phase-detect pin order (section 5)                        Yes
+===================================  ========================================================  ==========
 
-Each timing view is written in a session of its own corner, from the
-functional constraints without driving cells at the inputs, so that no arc
-carries the driver's delay and the fast view keeps the fast corner's
-clock-to-output. The views time the functional mode, where ``scan_en`` is
-held at 0 and has no arc. The SRAM has a typical view only, so every arc
-through a macro is an estimate.
+The parasitics are extracted from the final DEF in a session of their own,
+with the extractor and the via resistances that sign-off uses. Each timing
+view is written from the final database and this SPEF in a session of its
+own corner, from the functional constraints without driving cells at the
+inputs, so that no arc carries the driver's delay and the fast view keeps the
+fast corner's clock-to-output. The views time the functional mode, where
+``scan_en`` is held at 0 and has no arc. The SRAM has a typical view only, so
+every arc through a macro is an estimate.
+
+Each hand-off SDC holds the project's constraints of its mode at one corner
+and stands alone. It needs no helper script of the sign-off environment and
+times the hand-off netlist with its SPEF, with the clock propagated. The port
+budgets count from the clock arrival at one reference register, the one whose
+arrival is nearest the mean arrival of the block's registers at that corner.
+The file gives that register's late and early arrival as two figures
+(``clock_arrival_late`` and ``clock_arrival_early``). Input delays add the late
+arrival for setup and the early arrival for hold, and output delays subtract
+them. The reference registers, their arrivals and the registers' mean
+arrival, as the four files give them, are listed below.
+
+=====  ======  ================================================================  =========  ==========  ==============
+Mode   Corner  Reference register                                                Late (ps)  Early (ps)  Mean (ps)
+=====  ======  ================================================================  =========  ==========  ==============
+func   SS      ``guide_pass[3].estimate.stage1_vertical_estimate[3]$_DFF_P_``    375.610    323.231     349.419
+func   FF      ``phase_detect.centre_stage[76]$_DFF_P_``                         225.019    194.507     209.763
+shift  SS      ``phase_detect.centre_stage[249]$_DFF_P_``                        373.054    320.872     346.961
+shift  FF      ``phase_detect.centre_stage[73]$_DFF_P_``                         227.807    196.709     212.249
+=====  ======  ================================================================  =========  ==========  ==============
 
 2. Supply
 =========
@@ -77,7 +106,7 @@ Figure                           Value
 ===============================  ==========================================
 Static drop, worst rail          0.58% (4.06 mV at 0.70 V, TT)
 Share allowed                    2%
-Power at the workload, TT        157.8 mW, of which the SRAMs 100.9 mW and
+Power at the workload, TT        157.9 mW, of which the SRAMs 100.9 mW and
                                  the clock 13.9 mW
 ===============================  ==========================================
 
@@ -86,31 +115,32 @@ Power at the workload, TT        157.8 mW, of which the SRAMs 100.9 mW and
 
 ``pix_clk`` enters on M5 at the middle of the north edge, at x = 172.812 um.
 The block's tree reaches its registers at the mean arrival listed below, from
-the clock pin. The top must balance the block's pin against its own
-registers by that latency, because the port budgets of section 4 count from
-the mean arrival at the block's port registers, and the timing views include
-it in every arc.
+the clock pin. The top must give the block's pin a clock that is early by
+that latency against its own registers, because the port budgets of section
+4 count from the clock arrival at the block's reference register, which is
+nearest that mean, and the timing views include the latency in every arc.
 
 =======  ======================
 Corner   Mean arrival (ps)
 =======  ======================
-SS       349.2
-TT       259.3
-FF       209.6
+SS       349.5
+TT       259.5
+FF       209.8
 =======  ======================
 
-The registers' arrivals spread by 48.8 ps, and the clock slew at the
-registers is 51.2 ps at TT. The port registers stand within 17.7 ps of their
-mean arrival. At the clock tree stage the SRAM clock pins led the registers'
+The registers' arrivals spread by 48.9 ps, and the clock slew at the
+registers is at most 54.0 ps at TT. The port registers stand within 18.0 ps
+of their mean arrival. At the clock tree stage the SRAM clock pins led the registers'
 mean by 22 to 70 ps at FF, which covers the macros' input hold.
 
 4. Port timing
 ==============
 
 The port budgets of the specification hold at the block's side of the
-boundary, from the mean clock arrival at its port registers. Every input is
-taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded by 4 fF.
-The budgets are listed below.
+boundary. They count from the clock arrival at the reference register of
+section 1, its late arrival for setup and its early arrival for hold. Every
+input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded
+by 4 fF. The budgets are listed below.
 
 ==============================================================  ===========  ============  =====
 Ports                                                           Input delay  Output delay  Mode
@@ -124,36 +154,116 @@ Ports                                                           Input delay  Out
 Every port                                                      4.0 ns       4.0 ns        shift
 ==============================================================  ===========  ============  =====
 
-Seen from the pins, with the clock latency of section 3 inside, the views
-give the figures below for the first bit of each group, at the least input
-slew and output load of their tables. A negative setup time means that data
-may arrive after the clock edge at the pin.
+``make views-timing`` times the hand-off netlist with its SPEF flat in each
+mode and corner, once with the project's constraints and once with the
+hand-off constraints. The worst setup and hold slack of every interface
+(pixel input, Bayer output, bus input, bus output, scan input and scan
+output) must agree within 1 ps. On the views committed with commit 7317d05
+it passes with the figures below, in ps, and ``make signoff`` runs it before
+the whole sign-off run.
 
-=====================  ===============  ===============  ===============
-Pin                    Figure           SS (ps)          FF (ps)
-=====================  ===============  ===============  ===============
-``in_data[0]``         Setup, hold      -129.1, 203.8    -100.2, 145.7
-``rst_n``              Setup, hold      -107.6, 188.4    -95.3, 142.9
-``pd_in[0]``           Setup, hold      -92.9, 176.1     -89.3, 139.4
-``out_data[0]``        Clock to output  425.1            251.0
-``pd_out[0]``          Clock to output  413.4            265.2
-``scan_out[0]``        Clock to output  468.8            299.2
-=====================  ===============  ===============  ===============
+=====  ======  =============  ==============  ============  =============  ==========================
+Mode   Corner  Setup project  Setup hand-off  Hold project  Hold hand-off  Largest difference
+=====  ======  =============  ==============  ============  =============  ==========================
+func   SS      7.411          7.411           7.264         7.264          -0.001 (bus output setup)
+func   FF      139.088        139.088         0.357         0.357          0.001 (scan output setup)
+shift  SS      5674.528       5674.528        29.739        29.739         0.000
+shift  FF      5786.646       5786.646        2.036         2.036          -0.001 (Bayer output hold)
+=====  ======  =============  ==============  ============  =============  ==========================
+
+Seen from the pins, with the clock latency of section 3 inside, the
+committed views ``views/launceston_SS.lib`` and ``views/launceston_FF.lib``
+give the figures below for the first bit of each group. They are read at
+zero input slew and at the least output load of each table, which is
+0.19 fF for ``out_data[0]``, 6.37 fF for ``pd_out[0]`` and 0.59 fF for
+``scan_out[0]``. Setup and hold are the larger of the rise and fall values.
+The late clock-to-output is the larger of the two edges, and the early one,
+which the views give in the arcs with an ``sdf_cond``, the smaller. A negative
+setup time means that data may arrive after the clock edge at the pin.
+
+=====================  ==============================  ===============  ===============
+Pin                    Figure                          SS (ps)          FF (ps)
+=====================  ==============================  ===============  ===============
+``in_data[0]``         Setup, hold                     -122.38, 208.97  -102.97, 157.56
+``rst_n``              Setup, hold                     -112.61, 212.69  -98.77, 157.67
+``pd_in[0]``           Setup, hold                     -84.28, 181.60   -91.76, 151.50
+``out_data[0]``        Clock to output, late, early    452.31, 425.50   267.13, 253.80
+``pd_out[0]``          Clock to output, late, early    435.17, 417.19   280.23, 270.25
+``scan_out[0]``        Clock to output, late, early    495.05, 475.40   319.24, 306.34
+=====================  ==============================  ===============  ===============
 
 The hold times at the pins follow from the block's clock latency. A top that
-clocks its launching registers at the block's mean arrival sees them as the
-block's internal hold of a few picoseconds.
+clocks its launching registers at the block's register arrival sees them as
+the block's internal hold of a few picoseconds.
+
+The clock-to-output arcs of the views are nominal, while their setup and hold
+arcs already include the block's 5% derates. The top must therefore derate
+the block's cell like any other cell. A cell delay derate leaves setup and
+hold arcs alone, so the block's derates are counted once on every path. The
+setup and hold arcs of ``in_data[0]`` span 74.7 to 86.6 ps at SS and 45.6 to
+51.1 ps at FF, against 22.9 to 28.0 ps and 9.1 to 12.1 ps for the setup and
+hold of its port register (``SDFHx1_ASAP7_75t_R``) at the least slew, which
+shows the derated spread of the clock and data paths inside them.
+
+``make views-model`` checks the views against the block. Each view stands as
+one cell in a wrapper with the specification's budgets, counted from the
+reference arrivals of the functional hand-off constraints, and with the
+top's 5% derates applied to the cell. Setup is timed with the SS view and
+hold with the FF view. The worst slack of each interface must agree with the
+flat block's, from the hand-off netlist and SPEF with the project's
+constraints, within 5 ps. A derate counted twice or left out would move these
+figures by more than 10 ps. On the views committed with commit 7317d05 the
+check fails, with the figures below, in ps. The difference is the view's
+slack less the flat block's, so a negative difference means that the view is
+pessimistic.
+
+=============  =============  ========  ==========  ============  =======  ==========
+Interface      Setup SS flat  View      Difference  Hold FF flat  View     Difference
+=============  =============  ========  ==========  ============  =======  ==========
+Pixel input    106.970        111.456   4.486       15.589        10.847   -4.742
+Bayer output   156.294        150.518   -5.776      49.786        53.892   4.106
+Bus input      7.411          11.036    3.625       2.644         -1.846   -4.490
+Bus output     79.968         74.087    -5.881      62.321        66.231   3.910
+=============  =============  ========  ==========  ============  =======  ==========
+
+The setup of the Bayer output and the bus output exceeds the limit, by
+0.78 ps and 0.88 ps, and this comparison stays open. The views are up to
+5.9 ps pessimistic on output setup and 4.7 ps on input hold. They are up to
+4.5 ps optimistic on input setup and 4.1 ps on output hold, which the top
+must allow for where it times the block through them. With the
+specification's budgets the FF view gives the bus input a hold slack of
+-1.8 ps, where the flat block holds 2.6 ps, so the bus input hold at FF is to
+be taken from the flat block with the hand-off constraints. The scan ports,
+which the wrapper leaves unconstrained, and the shift mode are not compared.
+The check runs outside ``make signoff``.
 
 5. Pin order
 ============
 
 The phase-detect bus runs on M6. ``pd_in`` is spread over the west edge and
 ``pd_out`` over the east edge, bit 0 southmost and the bits ascending to the
-north, 0.512 um apart, with small steps around the M6 supply straps. Bit 0 is
-at y = 0.272 um and bit 319 at y = 172.240 um on both edges, so each bit leaves
-the block at the height at which it enters. The exact position of every bit
-is in ``launceston_pd_pin_order.csv``, one line for each bit with its port,
-edge, layer and position, as written by the flow from the placed pins.
+north. Each bit takes the free M6 track nearest its even share of the edge,
+clear of the M6 supply straps, so neighbouring bits stand 0.256 to 0.832 um
+apart, 0.539 um on average. Bit 0 is at y = 0.272 um and bit 319 at
+y = 172.240 um on both edges, so each bit leaves the block at the height at
+which it enters.
+
+``make views`` writes the position of every bit to
+``launceston_pd_pin_order.csv`` from the final database of the routed layout,
+and the release copy stands in ``views/``. After a comment line that marks it
+as generated, the file holds a header line and one line for each bit, with
+the columns listed below.
+
+=========  ==================================================================
+Column     Content
+=========  ==================================================================
+``port``   ``pd_in`` or ``pd_out``
+``bit``    Bit index, 0 to 319
+``edge``   ``west`` for ``pd_in``, ``east`` for ``pd_out``
+``layer``  Pin layer, ``M6`` for every bit
+``x_um``   x of the pin shape's centre in um, 0.035 west and 345.025 east
+``y_um``   y of the pin shape's centre in um
+=========  ==================================================================
 
 The pixel input, clock, reset and scan pins are on M5 at the middle of the
 north edge, and the Bayer output pins on M5 at the middle of the south edge,
@@ -196,10 +306,15 @@ The phase-detect bus is not reset and passes data through reset.
 =========
 
 The supply and clock figures above are those of the recorded sign-off run of
-the layout of commit 45ea8fc, and the pin figures those of the views of the
-same layout, as the run record Recorded Sign-off after the Slew Repair gives
-them. Setup, slew and every other check pass there, but hold at FF misses by
-2.1 ps on 15 endpoints, most of them ``pd_in`` bits into the first bus stage,
-so the block is not signed off. The views are those of this best routed
-layout, and the top must allow for that hold miss until a signed-off layout
-replaces them.
+``make signoff`` on a fresh clone of commit 7317d05, which ended in SIGNOFF
+PASS, and the pin figures those of the views committed in that commit, which
+sign-off's rebuilt check found equal to the ones that run built (run record
+Hold Closure and Clean-checkout Sign-off). Hold at FF is met with 0.4 ps to
+spare, inside the block with its own extraction. Flat timing across the top
+was not run here. A top that times the block flat should allow for a few
+picoseconds of hold more than the block alone reads, and take bus input hold
+at FF from the flat block rather than from the FF view (section 4).
+
+The figures that rest on the SRAM's typical view are estimates: every path
+through a macro, the power and the static drop. The DRC deck ran on 126 of
+the die's 630 windows. The views-model comparison of section 4 is open.

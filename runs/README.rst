@@ -232,3 +232,63 @@ give.
      - 0
      - 9,338.7
      - 44,021
+   * - Working build against clean rebuild (build_repeat)
+     - 0b7f311
+     - GDS, equal DEF at 8 threads
+     - +5.8 by sign-off's slack check
+     - 0
+     - -2.1 at FF
+     - 0
+     - 0
+     - 9,338.7
+     - 44,021
+   * - ECO hold margin of 8 ps (signoff_routed_5, try 1)
+     - 0b7f311
+     - ECO, stopped in extraction
+     - -
+     - -
+     - -
+     - 0
+     - 3,965
+     - -
+     - 44,021
+   * - Every ECO round on sign-off's extraction (signoff_routed_5, try 2)
+     - 0b7f311
+     - ECO, stopped in round 2
+     - -105.1 by the ECO
+     - -
+     - -3.3 at FF
+     - 0
+     - 74
+     - -
+     - 44,021
+   * - Four ECO rounds on sign-off's extraction (signoff_routed_5)
+     - 19f47ad
+     - GDS, 27 checks pass, clock slew fails
+     - +5.8
+     - 0
+     - +1.8 at FF
+     - 0
+     - 0
+     - 9,363.9
+     - 44,021
+   * - Registers held in those rounds (signoff_routed_5)
+     - e84067f
+     - ECO, stopped in round 4
+     - -218.9 by the ECO
+     - -
+     - +1.1 at FF
+     - 0
+     - -
+     - -
+     - 44,021
+   * - Clean-checkout make signoff (signoff_routed_5)
+     - 7317d05
+     - GDS, SIGNOFF PASS, 28 checks pass
+     - +8.8
+     - 0
+     - +0.4 at FF
+     - 0
+     - 0
+     - 9,353.0
+     - 44,021

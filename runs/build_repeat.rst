@@ -2,9 +2,9 @@
 .. build_repeat.rst  Working build and clean rebuild of one commit
 .. =============================================================================
 
-=======================================
+========================================
 Run: Working Build against Clean Rebuild
-=======================================
+========================================
 
 1. What was run
 ===============

@@ -9,55 +9,65 @@ ASAP7 block, `launceston`, at 1.5 GHz, with sixteen 256x256 SRAM macros as its
 line buffer and a 320-bit phase-detect bus that crosses it through three
 register stages.
 
-![Routed block](doc/images/layout.png)
+![Routed block: the sixteen line-buffer macros labelled by bank, standard cells shaded by unit, the three bus stage strips in red, pins by side](doc/images/layout.png)
 
-The block is **not signed off**. The last whole sign-off run on the routed
-layout (commit 45ea8fc's flow, run record `runs/signoff_routed_4.rst`) passed
-26 checks and missed hold at FF by 2.1 ps on 15 endpoints, the one row in
-`signoff/pending`. Its two other failures came from pending rows that no
-longer failed, and those rows went.
+The picture shows the routed layout of commit 7317d05 (`make layout-image`).
+
+The block is **signed off**: `make signoff` on a fresh clone of commit
+7317d05 ended in `SIGNOFF PASS launceston: 28 passed` (run record
+`runs/signoff_routed_5.rst`, recorded in `runs/signoff.csv`), and every
+project check passed on the same layout. `signoff/pending` holds no row.
+Hold at FF is met with only 0.4 ps to spare.
 
 ## Targets and results
 
-The results below are from the recorded sign-off run on the routed layout of
-commit 45ea8fc (run record `runs/signoff_routed_4.rst`, recorded in
-`runs/signoff.csv`) unless the row names another run. The SRAM has a typical timing view only, so
-every figure through a macro, power and drop are estimates.
+The results below are from that run on the layout of commit 7317d05, and the
+own checks from the same layout, unless the row names another run. The SRAM
+has a typical timing view only, so every figure through a macro, power and
+drop are estimates.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
-| Clock | 1.5 GHz (666.6 ps) at SS, 0.63 V, 100 C, 5% OCV | setup +9.1 ps at SS | met |
-| Hold | met at SS and FF | -2.1 ps at FF (15 of 28,991 endpoints, four of the five worst `pd_in` into the first bus stage) | open |
-| Shift mode | 100 MHz | setup met; hold as in functional mode | open (hold) |
+| Clock | 1.5 GHz (666.6 ps) at SS, 0.63 V, 100 C, 5% OCV | setup +8.8 ps at SS, +100.8 at TT, +139.2 at FF | met |
+| Hold | met at SS and FF | +7.3 ps at SS, +0.4 ps at FF, no endpoint missing | met |
+| Shift mode | 100 MHz | setup +5.68 ns at SS; hold as in functional mode | met |
 | Throughput | 4 pixels a cycle, 2,160 cycles a full row | `row_cycles` 2,160 at 4 lanes (bench, `test=workload`) | met |
 | Latency | at most four row times plus 40 cycles | four row times plus 28 (8,668 cycles) | met |
+| Window read | phase address to lane register in one cycle | +13.5 ps at SS (`make class-paths`) | met |
 | Phase-detect latency | three cycles | three flops, no logic (`make check-pd`) | met |
-| Skew, bus and port registers | 60 ps spread, 30 ps from the mean | 38.9 ps spread, 19.5 ps from the mean at SS (`make check-skew`, layout of commit dbbe81c); sign-off's port register skew 17.7 ps | met |
+| Skew, bus and port registers | 60 ps spread, 30 ps from the mean | 31.7 ps spread, 17.8 ps from the mean at SS (`make check-skew`); sign-off's port register skew 18.0 ps | met |
 | Static IR drop | 2% per rail | 0.58% (4.06 mV) | met |
-| SLVT share | at most 25% of instances | 21.3% of logic cells (`make check-vt`, layout of commit 45ea8fc) | met |
-| Starting utilization | 56% | 55.9% (core 343.98 x 171.99 um, exactly 2:1) | met |
-| Size | about 82,000 instances planned | 44,021 synthesized cells | smaller than planned |
-| Slew | Liberty's limit (320 ps at SS) | no pin over | met |
+| SLVT share | at most 25% of instances | 21.3% of logic cells, 15.9% of all instances (`make check-vt`) | met |
+| Starting utilization | 56% | 55.9% (core 343.98 x 171.99 um, die 345.06 x 172.53 um, exactly 2:1) | met |
+| Size | about 82,000 instances planned | 44,021 synthesized cells, 60,514 placed | smaller than planned |
+| Slew | Liberty's limit (320 ps at SS), clock pins 60 ps at TT | no pin over, clock pins 54.0 ps | met |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS clean | met |
-| Scan | full scan, 16 chains | 12,645 flops in 16 chains of 790 or 791, stitched after detailed placement, shift simulation passes | met |
-| Coverage, mutants | 90% lines and branches; sign-off's mutant bars | pass | met |
+| Scan | full scan, 16 chains | 12,645 flops in 16 chains of 790 or 791, shift simulation through every chain passes | met |
+| Coverage, mutants | sign-off's bars | lines and branches 100%, mutants 96.7% | met |
+| Power | estimate, 2 mW per SRAM | 157.9 mW at the workload, TT | reported |
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and cases; the full RTL at
-`LANES` = 4, passing the bench bit-exact and cycle-exact in all seven runs in
-both simulators; synthesis, floorplan, power grid, scan, placement, clock
-tree, routing, ECO and GDS at full size; the equivalence proof of the final
-netlist against the RTL; the hand-off views (`make views`).
+`LANES` = 4, passing the bench bit-exact and cycle-exact in all eleven runs
+in both simulators and from 17 random start states; synthesis, floorplan,
+power grid, scan, placement, clock tree, routing, ECO and GDS at full size,
+rebuilt byte for byte from a clean checkout (`runs/build_repeat.rst`); the
+equivalence proof of the final netlist against the RTL; sign-off; the
+hand-off views in `views/` and `make views`, with stand-alone hand-off SDCs
+that reproduce the block's timing within 1 ps (`make views-timing`).
 
 Open:
-- hold at FF by 2.1 ps on 15 endpoints, in `signoff/pending`; the flow's
-  own estimate reads +2.5 ps on these paths;
-- a working build and CI's fresh-clone build of the same flow commit gave
-  different hold figures at FF (+2.5 and -2.6 ps in the flow), not yet
-  explained;
-- the design came out at about half the planned size, so the plan's
-  region in the middle channel shrank to 4 um (review finding 11 in
+- the Liberty views, timed as one cell with the specification's budgets,
+  differ from the block's own timing by up to 5.9 ps on output setup, over
+  the project's 5 ps bound (`make views-model`, `doc/integration.rst`,
+  section 4);
+- hold at FF has 0.4 ps of margin;
+- every SRAM figure rests on a typical-only view; the DRC deck runs on 126
+  of 630 windows; the rtl check rests 789 compare points on random cycles;
+- `LANES` = 2 is not implemented;
+- the design came out at about half the planned size, so the plan's region
+  in the middle channel shrank to 4 um (review finding 11 in
   `doc/design_review.rst`).
 
 The RTL is frozen at commit 61ce0b1, with the outline of 345.06 by 172.53 um
@@ -70,8 +80,9 @@ function checks, synthesis, the layout flow through detailed routing and the
 ECO, the routed-layout check, the equivalence proof, sign-off's early run,
 the floorplan check and the project's own checks. `make signoff` rebuilds
 everything from a clean checkout and runs the whole sign-off, outside CI.
-`make bench` runs the testbench alone, `make cases` regenerates the test
-cases from the model, and `make views` writes the hand-off views.
+`make bench` runs the testbench alone, `make bench-random-start` runs it
+from random start states, `make cases` regenerates the test cases from the
+model, and `make views` writes the hand-off views.
 
 ## Tools
 
