@@ -106,7 +106,7 @@ specification asks.
 ==========================
 
 A fresh clone of commit 7317d05 ran ``make signoff SIGNOFF_FLAGS=--record``:
-synthesis, the layout to GDS with the ECO (1,401 s), the views and their
+synthesis, the layout to GDS with the ECO (1,082 s), the views and their
 timing check, then one whole sign-off run with ``--record``, which renewed
 ``runs/signoff.csv``. The whole run took 1,765 s on four jobs. Its last lines
 are below.
