@@ -161,6 +161,10 @@ hand-off constraints. The worst setup and hold slack of every interface
 output) must agree within 1 ps. On the views committed with commit 7317d05
 it passes with the figures below, in ps, and ``make signoff`` runs it before
 the whole sign-off run.
+Held against the sign-off run's own figures, the hand-off timing agrees on
+functional hold at SS and FF and on setup at FF within 0.1 ps, but reads
+setup at SS 1.4 ps worse and shift-mode hold up to 22.5 ps better, for a
+cause not yet found (run record Timing of the Hand-off Views).
 
 =====  ======  =============  ==============  ============  =============  ==========================
 Mode   Corner  Setup project  Setup hand-off  Hold project  Hold hand-off  Largest difference

@@ -55,9 +55,13 @@ power grid, scan, placement, clock tree, routing, ECO and GDS at full size,
 rebuilt byte for byte from a clean checkout (`runs/build_repeat.rst`); the
 equivalence proof of the final netlist against the RTL; sign-off; the
 hand-off views in `views/` and `make views`, with stand-alone hand-off SDCs
-that reproduce the block's timing within 1 ps (`make views-timing`).
+that give the project SDCs' timing within 1 ps (`make views-timing`).
 
 Open:
+- the hand-off SDCs, timed flat with the hand-off netlist and SPEF, match
+  sign-off's hold in functional mode exactly but read setup at SS 1.4 ps
+  worse, and shift-mode hold up to 22.5 ps better; the cause is not found
+  (`runs/handoff_views.rst`);
 - the Liberty views, timed as one cell with the specification's budgets,
   differ from the block's own timing by up to 5.9 ps on output setup, over
   the project's 5 ps bound (`make views-model`, `doc/integration.rst`,
