@@ -154,9 +154,11 @@ Build against Clean Rebuild). All six passed: chains of 790 and 791 flops with
 hops up to 99.7 um, the bus order and its three-flop latency, SLVT on 21.3% of
 the logic cells, a clock arrival spread of 31.7 ps at SS over the bus flops
 and port registers with none farther than 17.8 ps from their mean, the scan
-shift through all sixteen chains, and the four-state reset check. The
-floorplan check, the routed-layout check and the equivalence proof passed in
-the clone.
+shift through all sixteen chains, and the four-state reset check. In the
+clone, ``make signoff`` ran all its sixteen steps and ended with ``16 passed,
+0 failed`` after 70 minutes, the floorplan check, the routed-layout check, the
+equivalence proof, the random-start bench, the class report and the six own
+checks among them.
 
 7. Not checked
 ==============
