@@ -160,6 +160,22 @@ clone, ``make signoff`` ran all its sixteen steps and ended with ``16 passed,
 equivalence proof, the random-start bench, the class report and the six own
 checks among them.
 
+6. Release run
+==============
+
+``signoff run signoff/launceston.toml --release`` then ran in the working copy,
+on the same built files and with the ``runs/signoff.csv`` of section 5, in
+1,908 s on four jobs. The lock check compared the locked limits there, and
+the record check found the run's figures within 2% of the recorded ones.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS launceston: 30 passed; not applicable: frozen, antenna, levels, faults
+
 7. Not checked
 ==============
 

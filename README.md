@@ -19,6 +19,10 @@ The block is **signed off**: `make signoff` on a fresh clone of commit
 project check passed on the same layout. `signoff/pending` holds no row.
 Hold at FF is met with only 0.4 ps to spare.
 
+**Release 1.0** is the commit tagged `v1.0`. Its design, layout and views are
+those of commit 7317d05, and `signoff run signoff/launceston.toml --release`
+on them gave `SIGNOFF PASS launceston: 30 passed` (run record, section 6).
+
 ## Targets and results
 
 The results below are from that run on the layout of commit 7317d05, and the
