@@ -184,9 +184,16 @@ views_liberty = $(foreach vt,RVT LVT SLVT, \
     $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     $(VIEWS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(VIEWS_LIB_DIR)/fakeram7_256x256.lib
 
+# The kit's LEFs, for sessions that time the flat block as sign-off does
+VIEWS_LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
+VIEWS_LEFS     = $(VIEWS_LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(foreach flavour,R L SL,$(VIEWS_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(VIEWS_LEF_DIR)/fakeram7_256x256.lef
+
 views_mode   = $(word 1,$(subst _, ,$(1)))
 views_corner = $(word 2,$(subst _, ,$(1)))
-views_sta    = sta -no_init -no_splash -threads 1 -exit
+views_sta      = sta -no_init -no_splash -threads 1 -exit
+views_openroad = $(OPENROAD) -no_init -no_splash -threads 1 -exit
 
 views_environment = FLOW_THREADS=$(PNR_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FINAL_DB)
 
@@ -212,11 +219,12 @@ views:
 # Hand-off constraints of one mode and corner, with the port budgets' reference
 # pin resolved to its measured clock arrival
 $(VIEWS_SDCS): $(VIEWS_DIR)/launceston_%.sdc: $(VIEWS_DIR)/launceston.v $(VIEWS_DIR)/launceston.spef \
-    $(FUNC_SDC) $(SHIFT_SDC) scripts/handoff_sdc.tcl
-	VIEWS_LIBERTY="$(call views_liberty,$(call views_corner,$*))" VIEWS_NETLIST=$(VIEWS_DIR)/launceston.v \
+    $(FUNC_SDC) $(SHIFT_SDC) scripts/handoff_sdc.tcl scripts/shift_gates.tcl
+	VIEWS_LEF="$(VIEWS_LEFS)" VIEWS_LIBERTY="$(call views_liberty,$(call views_corner,$*))" \
+	    VIEWS_NETLIST=$(VIEWS_DIR)/launceston.v \
 	    VIEWS_SPEF=$(VIEWS_DIR)/launceston.spef VIEWS_CORNER=$(call views_corner,$*) VIEWS_MODE=$(call views_mode,$*) \
 	    VIEWS_SDC=constraints/launceston_$(call views_mode,$*).sdc VIEWS_HANDOFF_SDC=$@ \
-	    $(views_sta) scripts/handoff_sdc.tcl > $(VIEWS_DIR)/handoff_$*.log 2>&1 \
+	    $(views_openroad) scripts/handoff_sdc.tcl > $(VIEWS_DIR)/handoff_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/handoff_$*.log; rm -f $@; exit 1; }
 	grep "^handoff_sdc $(call views_mode,$*) " $(VIEWS_DIR)/handoff_$*.log
 
@@ -241,21 +249,22 @@ VIEWS_SIGNOFF_REPORT ?=
 VIEWS_FIGURES        = $(foreach case,$(VIEWS_CASES),$(VIEWS_TIMING_DIR)/$(case)_project.txt \
                            $(VIEWS_TIMING_DIR)/$(case)_handoff.txt)
 
-views_flat = VIEWS_LIBERTY="$(call views_liberty,$(call views_corner,$(1)))" \
+views_flat = VIEWS_LEF="$(VIEWS_LEFS)" VIEWS_LIBERTY="$(call views_liberty,$(call views_corner,$(1)))" \
     VIEWS_NETLIST=$(VIEWS_DIR)/launceston.v VIEWS_SPEF=$(VIEWS_DIR)/launceston.spef
 
 $(VIEWS_TIMING_DIR)/%_project.txt: $(VIEWS_DIR)/launceston.v $(VIEWS_DIR)/launceston.spef $(FUNC_SDC) $(SHIFT_SDC) \
-    scripts/views_timing.tcl
+    scripts/views_timing.tcl scripts/shift_gates.tcl
 	@mkdir -p $(dir $@)
 	$(call views_flat,$*) VIEWS_SDC=constraints/launceston_$(call views_mode,$*).sdc VIEWS_FIGURES=$@.part \
-	    $(views_sta) scripts/views_timing.tcl > $(VIEWS_TIMING_DIR)/$*_project.log 2>&1 \
+	    $(views_openroad) scripts/views_timing.tcl > $(VIEWS_TIMING_DIR)/$*_project.log 2>&1 \
 	    || { tail -20 $(VIEWS_TIMING_DIR)/$*_project.log; exit 1; }
 	mv $@.part $@
 
-$(VIEWS_TIMING_DIR)/%_handoff.txt: $(VIEWS_DIR)/launceston_%.sdc $(VIEWS_DIR)/launceston.spef scripts/views_timing.tcl
+$(VIEWS_TIMING_DIR)/%_handoff.txt: $(VIEWS_DIR)/launceston_%.sdc $(VIEWS_DIR)/launceston.spef scripts/views_timing.tcl \
+    scripts/shift_gates.tcl
 	@mkdir -p $(dir $@)
 	$(call views_flat,$*) VIEWS_SDC=$< VIEWS_STANDALONE=1 VIEWS_FIGURES=$@.part \
-	    $(views_sta) scripts/views_timing.tcl > $(VIEWS_TIMING_DIR)/$*_handoff.log 2>&1 \
+	    $(views_openroad) scripts/views_timing.tcl > $(VIEWS_TIMING_DIR)/$*_handoff.log 2>&1 \
 	    || { tail -20 $(VIEWS_TIMING_DIR)/$*_handoff.log; exit 1; }
 	mv $@.part $@
 
@@ -278,7 +287,7 @@ views-timing-bad: $(VIEWS_TIMING_DIR)/func_SS_project.txt
 	cp $(VIEWS_TIMING_DIR)/func_SS_project.txt $(VIEWS_BAD_DIR)/
 	$(call views_flat,func_SS) VIEWS_SDC=$(VIEWS_BAD_DIR)/launceston_func_SS.sdc VIEWS_STANDALONE=1 \
 	    VIEWS_FIGURES=$(VIEWS_BAD_DIR)/func_SS_handoff.txt \
-	    $(views_sta) scripts/views_timing.tcl > $(VIEWS_BAD_DIR)/func_SS_handoff.log 2>&1 \
+	    $(views_openroad) scripts/views_timing.tcl > $(VIEWS_BAD_DIR)/func_SS_handoff.log 2>&1 \
 	    || { tail -20 $(VIEWS_BAD_DIR)/func_SS_handoff.log; exit 1; }
 	status=0; python3 scripts/views_compare.py timing $(VIEWS_BAD_DIR) func_SS > $(VIEWS_BAD_DIR)/compare.log \
 	    || status=$$?; cat $(VIEWS_BAD_DIR)/compare.log; \

@@ -3,8 +3,8 @@
 # Stand-alone hand-off constraints of one mode and corner
 # ==============================================================================
 #
-# sta -no_init -exit scripts/handoff_sdc.tcl, with VIEWS_LIBERTY, VIEWS_NETLIST,
-# VIEWS_SPEF, VIEWS_CORNER, VIEWS_MODE, VIEWS_SDC (the project's) and
+# openroad -no_init -exit scripts/handoff_sdc.tcl, with VIEWS_LEF, VIEWS_LIBERTY,
+# VIEWS_NETLIST, VIEWS_SPEF, VIEWS_CORNER, VIEWS_MODE, VIEWS_SDC (the project's) and
 # VIEWS_HANDOFF_SDC (written) in the environment
 
 set corner $::env(VIEWS_CORNER)
@@ -13,6 +13,12 @@ set source_sdc $::env(VIEWS_SDC)
 set handoff_sdc $::env(VIEWS_HANDOFF_SDC)
 
 # Routed block
+# The session needs the LEFs, because the helper behind the port budgets knows
+# the SRAMs as macros only from the database and leaves them out of the mean
+# clock arrival only then, as sign-off does.
+foreach lef $::env(VIEWS_LEF) {
+    read_lef $lef
+}
 foreach library $::env(VIEWS_LIBERTY) {
     read_liberty $library
 }
@@ -21,9 +27,24 @@ link_design launceston
 read_spef $::env(VIEWS_SPEF)
 
 # Project constraints
-# The clock tree is built, so the port budgets take their reference pin.
+# In shift mode the scan enable moves from the port to the scan flops before
+# the constraints are read, so that the mean clock arrival counts the registers
+# behind clock gates as sign-off does. The clock tree is built, so the port
+# budgets take their reference pin.
+source [file join [file dirname [info script]] shift_gates.tcl]
+set file [open $source_sdc r]
+set text [read $file]
+close $file
+if {$mode eq "shift"} {
+    set text [hold_scan_enable_at_flops $text]
+}
+set timed_sdc [file rootname $handoff_sdc].timed.sdc
+set file [open $timed_sdc w]
+puts -nonewline $file $text
+close $file
+
 set ::clock_tree_built 1
-read_sdc $source_sdc
+read_sdc $timed_sdc
 if {![info exists ::outside] || [llength $::outside] != 4 || [lindex $::outside 2] ne "-reference_pin"} {
     puts "handoff_sdc: $source_sdc gave no reference pin for the port budgets"
     exit 2
@@ -48,10 +69,6 @@ puts [format "handoff_sdc %s %s reference %s late %.3f early %.3f mean %.3f" \
 # ------------------------------------------------------------------------------
 # Hand-off text
 # ------------------------------------------------------------------------------
-set file [open $source_sdc r]
-set text [read $file]
-close $file
-
 # Banner
 set rule [string repeat = 78]
 if {![regexp {^#\s*=+\n#[^\n]*\n#\s*(\S[^\n]*?) constraints,[^\n]*\n#\s*=+\n} $text banner kind]} {

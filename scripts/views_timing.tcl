@@ -3,11 +3,11 @@
 # Worst slack by interface of the hand-off views
 # ==============================================================================
 #
-# sta -no_init -exit scripts/views_timing.tcl, with VIEWS_LIBERTY, VIEWS_SDC and
-# VIEWS_FIGURES (written) in the environment, and either
-#   VIEWS_NETLIST and VIEWS_SPEF: the routed block, flat
+# sta or openroad -no_init -exit scripts/views_timing.tcl, with VIEWS_LIBERTY,
+# VIEWS_SDC and VIEWS_FIGURES (written) in the environment, and either
+#   VIEWS_LEF, VIEWS_NETLIST and VIEWS_SPEF: the routed block, flat, in openroad
 #   VIEWS_MODEL and VIEWS_WRAPPER_DIR: the block's timing view as one cell of a
-#   wrapper, with the specification's budgets
+#   wrapper, with the specification's budgets, in sta
 # VIEWS_STANDALONE=1 fails the run when the constraints load the sign-off helper.
 
 foreach library $::env(VIEWS_LIBERTY) {
@@ -107,12 +107,31 @@ if {[info exists ::env(VIEWS_MODEL)] && $::env(VIEWS_MODEL) ne ""} {
 # ------------------------------------------------------------------------------
 # Routed block, flat
 # ------------------------------------------------------------------------------
+# The flat block is timed in openroad with the LEFs, so that the helper behind
+# the project's port budgets leaves the SRAMs out of the mean clock arrival, and
+# in shift mode with the scan enable held at the scan flops, as sign-off times
+# both.
 } else {
+    foreach lef $::env(VIEWS_LEF) {
+        read_lef $lef
+    }
     read_verilog $::env(VIEWS_NETLIST)
     link_design launceston
     read_spef $::env(VIEWS_SPEF)
+
+    source [file join [file dirname [info script]] shift_gates.tcl]
+    set file [open $::env(VIEWS_SDC) r]
+    set text [read $file]
+    close $file
+    set sdc $::env(VIEWS_SDC)
+    if {[holds_scan_enable_at_port $text]} {
+        set sdc $::env(VIEWS_FIGURES).sdc
+        set file [open $sdc w]
+        puts -nonewline $file [hold_scan_enable_at_flops $text]
+        close $file
+    }
     set ::clock_tree_built 1
-    read_sdc $::env(VIEWS_SDC)
+    read_sdc $sdc
     if {[info exists ::env(VIEWS_STANDALONE)] && $::env(VIEWS_STANDALONE)
         && [info commands at_mean_arrival] ne ""} {
         puts "views_timing: $::env(VIEWS_SDC) loads the sign-off helper"
