@@ -171,8 +171,9 @@ feed-points:
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each timing view is written in a session of its own corner, from constraints
-# without the driving cells of the inputs.
+# Each timing view is written in a session of its own mode and corner, from
+# constraints without the driving cells of the inputs. The shift views leave
+# scan_en free, so that it keeps its arcs to the scan flops and clock gates.
 VIEWS_DIR     := build/views
 VIEWS_CASES   := func_SS func_FF shift_SS shift_FF
 VIEWS_SDCS     = $(foreach case,$(VIEWS_CASES),$(VIEWS_DIR)/launceston_$(case).sdc)
@@ -202,16 +203,19 @@ views:
 	    test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/launceston_views.sdc
-	$(views_environment) VIEWS_STEP=abstract VIEWS_CORNER=SS \
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/launceston_views_func.sdc
+	grep -v -e "^set_driving_cell" -e "^set_case_analysis 1 \[get_ports scan_en\]" $(SHIFT_SDC) \
+	    > $(VIEWS_DIR)/launceston_views_shift.sdc
+	! grep -q "^set_case_analysis" $(VIEWS_DIR)/launceston_views_shift.sdc
+	$(views_environment) VIEWS_STEP=abstract VIEWS_MODE=func VIEWS_CORNER=SS \
 	    $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/abstract.log)
 	FLOW_THREADS=$(PNR_THREADS) RC_DEF=$(FINAL_DEF) RC_SPEF=$(VIEWS_DIR)/launceston.spef \
 	    $(OPENROAD) -no_init -no_splash -exit flow/rc_extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
-	$(views_environment) VIEWS_STEP=timing VIEWS_CORNER=SS \
-	    $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/timing_SS.log)
-	$(views_environment) VIEWS_STEP=timing VIEWS_CORNER=FF \
-	    $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/timing_FF.log)
+	for mode in func shift; do for corner in SS FF; do \
+	    $(views_environment) VIEWS_STEP=timing VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	        $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/timing_$${mode}_$${corner}.log); \
+	done; done
 	$(MAKE) --no-print-directory -j $(THREADS) $(VIEWS_SDCS)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/launceston.gds
 	ls -l $(VIEWS_DIR)
@@ -229,7 +233,8 @@ $(VIEWS_SDCS): $(VIEWS_DIR)/launceston_%.sdc: $(VIEWS_DIR)/launceston.v $(VIEWS_
 	grep "^handoff_sdc $(call views_mode,$*) " $(VIEWS_DIR)/handoff_$*.log
 
 # Release copies, committed with the generator
-RELEASE_VIEWS := launceston.lef launceston_SS.lib launceston_FF.lib launceston_pd_pin_order.csv
+RELEASE_VIEWS := launceston.lef launceston_SS.lib launceston_FF.lib launceston_shift_SS.lib launceston_shift_FF.lib \
+    launceston_pd_pin_order.csv
 
 views-release:
 	@for file in $(RELEASE_VIEWS); do \
@@ -299,31 +304,56 @@ views-timing-bad: $(VIEWS_TIMING_DIR)/func_SS_project.txt
 # ------------------------------------------------------------------------------
 # Each timing view stands as one cell in a wrapper with the specification's
 # budgets, setup at SS and hold at FF, and the worst slack of each interface
-# must agree with the flat block's within 5 ps.
+# must agree with the flat block's within 5 ps. The shift views are held to
+# the flat block with scan_en free, as they were written.
 VIEWS_MODEL_DIR = $(VIEWS_DIR)/model
 
-# $(call views_model,CORNER,LIBERTY,FIGURES)
-views_model = VIEWS_LIBERTY=$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz VIEWS_MODEL=$(2) \
-    VIEWS_WRAPPER_DIR=$(dir $(3)) VIEWS_SDC=$(VIEWS_DIR)/launceston_func_$(1).sdc VIEWS_FIGURES=$(3) \
-    $(views_sta) scripts/views_timing.tcl > $(3:.txt=.log) 2>&1 || { tail -20 $(3:.txt=.log); exit 1; }
+# $(call views_model,MODE,CORNER,LIBERTY,FIGURES)
+views_model = VIEWS_LIBERTY=$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz VIEWS_MODEL=$(3) \
+    VIEWS_MODE=$(1) VIEWS_WRAPPER_DIR=$(dir $(4)) VIEWS_SDC=$(VIEWS_DIR)/launceston_$(1)_$(2).sdc VIEWS_FIGURES=$(4) \
+    $(views_sta) scripts/views_timing.tcl > $(4:.txt=.log) 2>&1 || { tail -20 $(4:.txt=.log); exit 1; }
 
-$(VIEWS_MODEL_DIR)/%/figures.txt: $(VIEWS_DIR)/launceston_%.lib $(VIEWS_DIR)/launceston_func_%.sdc \
+$(VIEWS_MODEL_DIR)/func_%/figures.txt: $(VIEWS_DIR)/launceston_%.lib $(VIEWS_DIR)/launceston_func_%.sdc \
     scripts/views_timing.tcl
 	@mkdir -p $(dir $@)
-	$(call views_model,$*,$<,$@)
+	$(call views_model,func,$*,$<,$@)
 
-views-model: $(VIEWS_MODEL_DIR)/SS/figures.txt $(VIEWS_MODEL_DIR)/FF/figures.txt \
-    $(VIEWS_TIMING_DIR)/func_SS_project.txt $(VIEWS_TIMING_DIR)/func_FF_project.txt
-	python3 scripts/views_compare.py model $(VIEWS_MODEL_DIR)/SS/figures.txt $(VIEWS_TIMING_DIR)/func_SS_project.txt \
-	    $(VIEWS_MODEL_DIR)/FF/figures.txt $(VIEWS_TIMING_DIR)/func_FF_project.txt
+$(VIEWS_MODEL_DIR)/shift_%/figures.txt: $(VIEWS_DIR)/launceston_shift_%.lib $(VIEWS_DIR)/launceston_shift_%.sdc \
+    scripts/views_timing.tcl
+	@mkdir -p $(dir $@)
+	$(call views_model,shift,$*,$<,$@)
+
+# The flat block in shift mode with scan_en free
+$(VIEWS_TIMING_DIR)/scan_%_free.txt: $(VIEWS_DIR)/launceston.v $(VIEWS_DIR)/launceston.spef $(SHIFT_SDC) \
+    scripts/views_timing.tcl scripts/shift_gates.tcl
+	@mkdir -p $(dir $@)
+	$(call views_flat,shift_$*) VIEWS_SDC=$(SHIFT_SDC) VIEWS_SCAN_ENABLE=free VIEWS_FIGURES=$@.part \
+	    $(views_openroad) scripts/views_timing.tcl > $(VIEWS_TIMING_DIR)/scan_$*_free.log 2>&1 \
+	    || { tail -20 $(VIEWS_TIMING_DIR)/scan_$*_free.log; exit 1; }
+	mv $@.part $@
+
+VIEWS_MODEL_FIGURES = $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS_MODEL_DIR)/$(mode)_$(corner)/figures.txt)) \
+    $(VIEWS_TIMING_DIR)/func_SS_project.txt $(VIEWS_TIMING_DIR)/func_FF_project.txt \
+    $(VIEWS_TIMING_DIR)/scan_SS_free.txt $(VIEWS_TIMING_DIR)/scan_FF_free.txt
+
+views-model:
+	$(MAKE) --no-print-directory -j $(THREADS) $(VIEWS_MODEL_FIGURES)
+	status=0; \
+	python3 scripts/views_compare.py model --mode func \
+	    $(VIEWS_MODEL_DIR)/func_SS/figures.txt $(VIEWS_TIMING_DIR)/func_SS_project.txt \
+	    $(VIEWS_MODEL_DIR)/func_FF/figures.txt $(VIEWS_TIMING_DIR)/func_FF_project.txt || status=1; \
+	python3 scripts/views_compare.py model --mode shift --interfaces scan_in,scan_enable,scan_out \
+	    $(VIEWS_MODEL_DIR)/shift_SS/figures.txt $(VIEWS_TIMING_DIR)/scan_SS_free.txt \
+	    $(VIEWS_MODEL_DIR)/shift_FF/figures.txt $(VIEWS_TIMING_DIR)/scan_FF_free.txt || status=1; \
+	exit $$status
 
 # The comparison must fail when the SS view stands in for the FF view.
-views-model-bad: $(VIEWS_MODEL_DIR)/SS/figures.txt $(VIEWS_TIMING_DIR)/func_SS_project.txt \
+views-model-bad: $(VIEWS_MODEL_DIR)/func_SS/figures.txt $(VIEWS_TIMING_DIR)/func_SS_project.txt \
     $(VIEWS_TIMING_DIR)/func_FF_project.txt
 	rm -rf $(VIEWS_MODEL_DIR)/bad
 	mkdir -p $(VIEWS_MODEL_DIR)/bad
-	$(call views_model,FF,$(VIEWS_DIR)/launceston_SS.lib,$(VIEWS_MODEL_DIR)/bad/figures.txt)
-	status=0; python3 scripts/views_compare.py model $(VIEWS_MODEL_DIR)/SS/figures.txt \
+	$(call views_model,func,FF,$(VIEWS_DIR)/launceston_SS.lib,$(VIEWS_MODEL_DIR)/bad/figures.txt)
+	status=0; python3 scripts/views_compare.py model $(VIEWS_MODEL_DIR)/func_SS/figures.txt \
 	    $(VIEWS_TIMING_DIR)/func_SS_project.txt $(VIEWS_MODEL_DIR)/bad/figures.txt \
 	    $(VIEWS_TIMING_DIR)/func_FF_project.txt > $(VIEWS_MODEL_DIR)/bad/compare.log || status=$$?; \
 	cat $(VIEWS_MODEL_DIR)/bad/compare.log; \
@@ -371,9 +401,11 @@ PROJECT_CHECKS := $(OWN_CHECKS)
 
 # Everything from the RTL to the GDS, the ECO included, then the whole
 # sign-off run and the project's own checks. Outside CI.
-SIGNOFF_STEPS := synth layout views views-timing signoff-whole check-floorplan check-flow equiv-final bench-random-start \
-    class-paths $(PROJECT_CHECKS)
+SIGNOFF_STEPS := synth layout views signoff-whole views-timing views-model check-floorplan check-flow equiv-final \
+    bench-random-start class-paths $(PROJECT_CHECKS)
 
+# The hand-off views are held to the whole run's own report.
+signoff: export VIEWS_SIGNOFF_REPORT = build/signoff/launceston/report.json
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS))
 

@@ -30,3 +30,14 @@ proc hold_scan_enable_at_flops {text} {
 proc holds_scan_enable_at_port {text} {
     expr {[string first {set_case_analysis 1 [get_ports scan_en]} $text] >= 0}
 }
+
+# The shift constraints with scan_en free, as the shift views are written
+proc free_scan_enable {text} {
+    set port_line {set_case_analysis 1 [get_ports scan_en]}
+    set start [string first $port_line $text]
+    if {$start < 0 || [string first $port_line $text [expr {$start + 1}]] >= 0} {
+        error "free_scan_enable: no single '$port_line'"
+    }
+    return [string replace $text $start [expr {$start + [string length $port_line] - 1}] \
+        "# scan_en is left free here, so that its own paths are timed"]
+}

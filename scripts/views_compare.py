@@ -8,7 +8,7 @@ import argparse
 import json
 import sys
 
-INTERFACES = ["pixel_in", "bayer_out", "bus_in", "bus_out", "scan_in", "scan_out"]
+INTERFACES = ["pixel_in", "bayer_out", "bus_in", "bus_out", "scan_in", "scan_enable", "scan_out"]
 CHECKS = ["setup", "hold"]
 
 
@@ -133,7 +133,9 @@ def compare_model(arguments):
     hold_flat = read_figures(arguments.hold_flat)
     failures = []
     rows = []
-    for interface in ["pixel_in", "bayer_out", "bus_in", "bus_out"]:
+    for interface in arguments.interfaces.split(","):
+        if interface not in INTERFACES:
+            raise Unreadable(f"unknown interface {interface}")
         row = [interface]
         for check, flat, model in (("setup", setup_flat, setup_model), ("hold", hold_flat, hold_model)):
             key = (check, interface)
@@ -143,12 +145,13 @@ def compare_model(arguments):
                 failures.append(f"FAIL {interface} {check}: flat {show(flat[key])} ps, "
                                 f"timing view {show(model[key])} ps")
         rows.append(row)
-    print(f"Worst slack (ps) by interface, flat block against its timing view, limit {arguments.limit} ps")
+    print(f"Worst slack (ps) by interface, {arguments.mode} mode, flat block against its timing view, "
+          f"limit {arguments.limit} ps")
     table(["Interface", f"Setup {arguments.setup_corner} flat", "View", "Difference",
            f"Hold {arguments.hold_corner} flat", "View", "Difference"], rows)
     for failure in failures:
         print(failure)
-    print("views-model:", "FAIL" if failures else "PASS")
+    print(f"views-model {arguments.mode}:", "FAIL" if failures else "PASS")
     return 1 if failures else 0
 
 
@@ -182,6 +185,8 @@ def main():
     model.add_argument("--setup-corner", default="SS")
     model.add_argument("--hold-corner", default="FF")
     model.add_argument("--limit", type=float, default=5.0)
+    model.add_argument("--mode", default="func")
+    model.add_argument("--interfaces", default="pixel_in,bayer_out,bus_in,bus_out")
 
     arguments = parser.parse_args()
     try:

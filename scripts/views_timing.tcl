@@ -16,12 +16,13 @@ foreach library $::env(VIEWS_LIBERTY) {
 
 # Interfaces
 set interfaces {
-    pixel_in  from {in_valid in_sof in_sol in_data[*] rst_n}
-    bayer_out to   {out_valid out_sof out_sol out_data[*]}
-    bus_in    from {pd_in[*]}
-    bus_out   to   {pd_out[*]}
-    scan_in   from {scan_en scan_in[*]}
-    scan_out  to   {scan_out[*]}
+    pixel_in    from {in_valid in_sof in_sol in_data[*] rst_n}
+    bayer_out   to   {out_valid out_sof out_sol out_data[*]}
+    bus_in      from {pd_in[*]}
+    bus_out     to   {pd_out[*]}
+    scan_in     from {scan_in[*]}
+    scan_enable from {scan_en}
+    scan_out    to   {scan_out[*]}
 }
 
 # ------------------------------------------------------------------------------
@@ -80,9 +81,8 @@ if {[info exists ::env(VIEWS_MODEL)] && $::env(VIEWS_MODEL) ne ""} {
         puts "views_timing: $::env(VIEWS_SDC) gives no clock arrival"
         exit 2
     }
-    set sdc [open $work/launceston_wrapper.sdc w]
-    puts $sdc [join [list \
-        "create_clock -name pix_clk -period 666.6 \[get_ports pix_clk\]" \
+    set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
+    set lines [list \
         "set_clock_uncertainty -setup 20.0 \[get_clocks pix_clk\]" \
         "set_clock_uncertainty -hold   8.0 \[get_clocks pix_clk\]" \
         "set_propagated_clock \[get_clocks pix_clk\]" \
@@ -90,17 +90,33 @@ if {[info exists ::env(VIEWS_MODEL)] && $::env(VIEWS_MODEL) ne ""} {
         "set_timing_derate -late  1.05 -cell_delay" \
         "set_timing_derate -early 0.95 -net_delay" \
         "set_timing_derate -late  1.05 -net_delay" \
-        "set_case_analysis 0 \[get_ports scan_en\]" \
         "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[all_inputs\]" \
-        "set_load 4.0 \[all_outputs\]" \
-        "set_input_delay  -clock pix_clk -max [format %.3f [expr {300.0 + $late}]] \[get_ports {in_valid in_sof in_sol in_data\[*\] rst_n}\]" \
-        "set_input_delay  -clock pix_clk -min [format %.3f [expr {0.0 + $early}]] \[get_ports {in_valid in_sof in_sol in_data\[*\] rst_n}\]" \
-        "set_output_delay -clock pix_clk -max [format %.3f [expr {270.0 - $late}]] \[get_ports {out_valid out_sof out_sol out_data\[*\]}\]" \
-        "set_output_delay -clock pix_clk -min [format %.3f [expr {0.0 - $early}]] \[get_ports {out_valid out_sof out_sol out_data\[*\]}\]" \
-        "set_input_delay  -clock pix_clk -max [format %.3f [expr {350.0 + $late}]] \[get_ports {pd_in\[*\]}\]" \
-        "set_input_delay  -clock pix_clk -min [format %.3f [expr {0.0 + $early}]] \[get_ports {pd_in\[*\]}\]" \
-        "set_output_delay -clock pix_clk -max [format %.3f [expr {330.0 - $late}]] \[get_ports {pd_out\[*\]}\]" \
-        "set_output_delay -clock pix_clk -min [format %.3f [expr {0.0 - $early}]] \[get_ports {pd_out\[*\]}\]"] "\n"]
+        "set_load 4.0 \[all_outputs\]"]
+    if {$mode eq "func"} {
+        set budgets {
+            {in_valid in_sof in_sol in_data[*] rst_n} input  300.0
+            {out_valid out_sof out_sol out_data[*]}   output 270.0
+            {pd_in[*]}                                input  350.0
+            {pd_out[*]}                               output 330.0
+        }
+        set lines [linsert $lines 0 "create_clock -name pix_clk -period 666.6 \[get_ports pix_clk\]"]
+        lappend lines "set_case_analysis 0 \[get_ports scan_en\]"
+    } else {
+        # Tester timing at every port, with scan_en free so that its own arcs are timed
+        set budgets {
+            {in_valid in_sof in_sol in_data[*] rst_n pd_in[*] scan_en scan_in[*]} input  4000.0
+            {out_valid out_sof out_sol out_data[*] pd_out[*] scan_out[*]}         output 4000.0
+        }
+        set lines [linsert $lines 0 "create_clock -name pix_clk -period 10000.0 \[get_ports pix_clk\]"]
+    }
+    foreach {ports direction budget} $budgets {
+        set sign [expr {$direction eq "input" ? "+" : "-"}]
+        lappend lines \
+            [format "set_%s_delay -clock pix_clk -max %.3f \[get_ports {%s}\]" $direction [expr "$budget $sign $late"] $ports] \
+            [format "set_%s_delay -clock pix_clk -min %.3f \[get_ports {%s}\]" $direction [expr "0.0 $sign $early"] $ports]
+    }
+    set sdc [open $work/launceston_wrapper.sdc w]
+    puts $sdc [join $lines "\n"]
     close $sdc
     read_sdc $work/launceston_wrapper.sdc
 
@@ -110,7 +126,8 @@ if {[info exists ::env(VIEWS_MODEL)] && $::env(VIEWS_MODEL) ne ""} {
 # The flat block is timed in openroad with the LEFs, so that the helper behind
 # the project's port budgets leaves the SRAMs out of the mean clock arrival, and
 # in shift mode with the scan enable held at the scan flops, as sign-off times
-# both.
+# both. VIEWS_SCAN_ENABLE=free leaves scan_en without a constant, to time it
+# against the shift views.
 } else {
     foreach lef $::env(VIEWS_LEF) {
         read_lef $lef
@@ -121,13 +138,19 @@ if {[info exists ::env(VIEWS_MODEL)] && $::env(VIEWS_MODEL) ne ""} {
 
     source [file join [file dirname [info script]] shift_gates.tcl]
     set file [open $::env(VIEWS_SDC) r]
-    set text [read $file]
+    set original [read $file]
     close $file
+    set text $original
+    if {[info exists ::env(VIEWS_SCAN_ENABLE)] && $::env(VIEWS_SCAN_ENABLE) eq "free"} {
+        set text [free_scan_enable $text]
+    } elseif {[holds_scan_enable_at_port $text]} {
+        set text [hold_scan_enable_at_flops $text]
+    }
     set sdc $::env(VIEWS_SDC)
-    if {[holds_scan_enable_at_port $text]} {
+    if {$text ne $original} {
         set sdc $::env(VIEWS_FIGURES).sdc
         set file [open $sdc w]
-        puts -nonewline $file [hold_scan_enable_at_flops $text]
+        puts -nonewline $file $text
         close $file
     }
     set ::clock_tree_built 1
