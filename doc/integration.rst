@@ -15,7 +15,7 @@ M7, and its supply pins are M7 straps. M8 and M9 over the block are free for
 the top's grid and the top's own wiring. The block is signed off (section 8).
 
 The hand-off views are written by ``make views`` into ``build/views`` from the
-final database of the routed layout after the ECO. The abstract, the two
+final database of the routed layout after the ECO. The abstract, the four
 timing views and the pin order are also committed in ``views/`` as the
 release views. Each of them carries a first line that marks it as generated
 by ``make views``, and sign-off compares the committed copies with the ones
@@ -28,8 +28,10 @@ File                                 Content                                    
 ===================================  ========================================================  ==========
 ``launceston.gds``                   Layout, with the kit's cells as instances                 No
 ``launceston.lef``                   Abstract with pins, supply straps and obstructions        Yes
-``launceston_SS.lib``                Timing view at SS, 0.63 V, 100 C                          Yes
-``launceston_FF.lib``                Timing view at FF                                         Yes
+``launceston_SS.lib``                Timing view, functional mode at SS, 0.63 V, 100 C         Yes
+``launceston_FF.lib``                Timing view, functional mode at FF                        Yes
+``launceston_shift_SS.lib``          Timing view, scan shift mode at SS                        Yes
+``launceston_shift_FF.lib``          Timing view, scan shift mode at FF                        Yes
 ``launceston.v``                     Scan-inserted netlist, without taps, fillers and decaps   No
 ``launceston.spef``                  Parasitics of the routed wires                            No
 ``launceston_func_SS.sdc``           Hand-off constraints, functional mode at SS               No
@@ -42,11 +44,23 @@ File                                 Content                                    
 The parasitics are extracted from the final DEF in a session of their own,
 with the extractor and the via resistances that sign-off uses. Each timing
 view is written from the final database and this SPEF in a session of its
-own corner, from the functional constraints without driving cells at the
-inputs, so that no arc carries the driver's delay and the fast view keeps the
-fast corner's clock-to-output. The views time the functional mode, where
-``scan_en`` is held at 0 and has no arc. The SRAM has a typical view only, so
-every arc through a macro is an estimate.
+own mode and corner, without driving cells at the inputs, so that no arc
+carries the driver's delay and the fast view keeps the fast corner's
+clock-to-output. The functional views are written from the functional
+constraints, where ``scan_en`` is held at 0 and has no arc. The shift views are
+written from the shift constraints with ``scan_en`` left free, so that they
+carry its setup and hold arcs to the scan flops and the clock gates, besides
+the arcs of ``scan_in`` and ``scan_out``. The top uses the views as listed
+below. The SRAM has a typical view only, so every arc through a macro is an
+estimate.
+
+=========================================  ==========================================
+Top-level mode                             Timing views
+=========================================  ==========================================
+Functional, ``scan_en`` at 0               ``launceston_SS.lib``, ``launceston_FF.lib``
+Scan shift at 100 MHz                      ``launceston_shift_SS.lib``, ``launceston_shift_FF.lib``
+Scan enable to the clock, either edge      ``launceston_shift_SS.lib``, ``launceston_shift_FF.lib``
+=========================================  ==========================================
 
 Each hand-off SDC holds the project's constraints of its mode at one corner
 and stands alone. It needs no helper script of the sign-off environment and
@@ -56,16 +70,24 @@ arrival is nearest the mean arrival of the block's registers at that corner.
 The file gives that register's late and early arrival as two figures
 (``clock_arrival_late`` and ``clock_arrival_early``). Input delays add the late
 arrival for setup and the early arrival for hold, and output delays subtract
-them. The reference registers, their arrivals and the registers' mean
-arrival, as the four files give them, are listed below.
+them. The mean leaves out the SRAM clock pins, as sign-off does.
+
+In shift mode the hand-off SDCs hold ``scan_en`` at 1 at the SE pins of the
+scan flops, not at the port, and cut its paths to the clock gates' SE pins.
+The kit's ICG cells give their CLK to GCLK arcs ``when`` conditions on ENA
+and SE, and with SE a constant OpenSTA passes no rising edge through them, so
+with the constant at the port every register behind a clock gate would lose
+its clock edge and its shift paths. A top that times the block flat in
+shift mode must do the same. The reference registers, their arrivals and the
+registers' mean arrival, as the four files give them, are listed below.
 
 =====  ======  ================================================================  =========  ==========  ==============
 Mode   Corner  Reference register                                                Late (ps)  Early (ps)  Mean (ps)
 =====  ======  ================================================================  =========  ==========  ==============
-func   SS      ``guide_pass[3].estimate.stage1_vertical_estimate[3]$_DFF_P_``    375.610    323.231     349.419
-func   FF      ``phase_detect.centre_stage[76]$_DFF_P_``                         225.019    194.507     209.763
-shift  SS      ``phase_detect.centre_stage[249]$_DFF_P_``                        373.054    320.872     346.961
-shift  FF      ``phase_detect.centre_stage[73]$_DFF_P_``                         227.807    196.709     212.249
+func   SS      ``window_file.middle_guide[139]$_DFF_P_``                         374.226    324.809     349.517
+func   FF      ``line_memory.raw_bank[3].capture[207]$_DFF_P_``                  224.933    194.715     209.823
+shift  SS      ``window_file.middle_guide[139]$_DFF_P_``                         374.226    324.809     349.517
+shift  FF      ``line_memory.raw_bank[3].capture[207]$_DFF_P_``                  224.933    194.715     209.823
 =====  ======  ================================================================  =========  ==========  ==============
 
 2. Supply
@@ -156,24 +178,22 @@ Every port                                                      4.0 ns       4.0
 
 ``make views-timing`` times the hand-off netlist with its SPEF flat in each
 mode and corner, once with the project's constraints and once with the
-hand-off constraints. The worst setup and hold slack of every interface
-(pixel input, Bayer output, bus input, bus output, scan input and scan
-output) must agree within 1 ps. On the views committed with commit 7317d05
-it passes with the figures below, in ps, and ``make signoff`` runs it before
-the whole sign-off run.
-Held against the sign-off run's own figures, the hand-off timing agrees on
-functional hold at SS and FF and on setup at FF within 0.1 ps, but reads
-setup at SS 1.4 ps worse and shift-mode hold up to 22.5 ps better, for a
-cause not yet found (run record Timing of the Hand-off Views).
+hand-off constraints, in an OpenROAD session with the kit's LEFs as sign-off
+times the layout. The worst setup and hold slack of every interface (pixel
+input, Bayer output, bus input, bus output, scan input, scan enable and scan
+output) must agree within 1 ps, and the worst slack of each mode and corner
+must agree with the sign-off run's within 1 ps. ``make signoff`` runs it
+after the whole sign-off run, against that run's report. On the layout of
+commit 7317d05 it passes with the figures below, in ps.
 
-=====  ======  =============  ==============  ============  =============  ==========================
-Mode   Corner  Setup project  Setup hand-off  Hold project  Hold hand-off  Largest difference
-=====  ======  =============  ==============  ============  =============  ==========================
-func   SS      7.411          7.411           7.264         7.264          -0.001 (bus output setup)
-func   FF      139.088        139.088         0.357         0.357          0.001 (scan output setup)
-shift  SS      5674.528       5674.528        29.739        29.739         0.000
-shift  FF      5786.646       5786.646        2.036         2.036          -0.001 (Bayer output hold)
-=====  ======  =============  ==============  ============  =============  ==========================
+=====  ======  =============  ==============  ============  =============  ========
+Mode   Corner  Setup project  Setup hand-off  Hold project  Hold hand-off  Sign-off
+=====  ======  =============  ==============  ============  =============  ========
+func   SS      8.795          8.795           7.264         7.264          equal
+func   FF      139.174        139.174         0.357         0.357          equal
+shift  SS      5675.701       5675.700        7.264         7.264          equal
+shift  FF      5783.772       5783.772        0.357         0.357          equal
+=====  ======  =============  ==============  ============  =============  ========
 
 Seen from the pins, with the clock latency of section 3 inside, the
 committed views ``views/launceston_SS.lib`` and ``views/launceston_FF.lib``
@@ -209,37 +229,50 @@ setup and hold arcs of ``in_data[0]`` span 74.7 to 86.6 ps at SS and 45.6 to
 hold of its port register (``SDFHx1_ASAP7_75t_R``) at the least slew, which
 shows the derated spread of the clock and data paths inside them.
 
-``make views-model`` checks the views against the block. Each view stands as
-one cell in a wrapper with the specification's budgets, counted from the
-reference arrivals of the functional hand-off constraints, and with the
-top's 5% derates applied to the cell. Setup is timed with the SS view and
-hold with the FF view. The worst slack of each interface must agree with the
-flat block's, from the hand-off netlist and SPEF with the project's
-constraints, within 5 ps. A derate counted twice or left out would move these
-figures by more than 10 ps. On the views committed with commit 7317d05 the
-check fails, with the figures below, in ps. The difference is the view's
-slack less the flat block's, so a negative difference means that the view is
-pessimistic.
+``make views-model`` checks the views against the block, and ``make
+signoff`` runs it. Each view stands as one cell in a wrapper with the
+specification's budgets, counted from the reference arrivals of the hand-off
+constraints, and with the top's 5% derates applied to the cell. Setup is
+timed with the SS view and hold with the FF view. The worst slack of each
+interface must agree with the flat block's, from the hand-off netlist and
+SPEF, within 5 ps. The functional views are held to the flat block with the
+project's functional constraints, and the shift views, on the scan ports, to
+the flat block with the shift constraints and ``scan_en`` free. A derate
+counted twice or left out would move these figures by more than 10 ps. On
+the layout of commit 7317d05 the check fails, with the figures below, in ps.
+The difference is the view's slack less the flat block's, so a negative
+difference means that the view is pessimistic.
 
 =============  =============  ========  ==========  ============  =======  ==========
 Interface      Setup SS flat  View      Difference  Hold FF flat  View     Difference
 =============  =============  ========  ==========  ============  =======  ==========
-Pixel input    106.970        111.456   4.486       15.589        10.847   -4.742
-Bayer output   156.294        150.518   -5.776      49.786        53.892   4.106
-Bus input      7.411          11.036    3.625       2.644         -1.846   -4.490
-Bus output     79.968         74.087    -5.881      62.321        66.231   3.910
+Pixel input    108.354        112.840   4.486       15.797        11.055   -4.742
+Bayer output   154.910        149.134   -5.776      49.578        53.684   4.106
+Bus input      8.795          12.420    3.625       2.852         -1.638   -4.490
+Bus output     78.584         72.703    -5.881      62.113        66.023   3.910
+Scan input     5700.448       5704.781  4.333       21.867        17.248   -4.619
+Scan enable    4945.487       4947.576  2.089       75.387        72.983   -2.404
+Scan output    5675.701       5669.871  -5.830      59.716        63.696   3.980
 =============  =============  ========  ==========  ============  =======  ==========
 
-The setup of the Bayer output and the bus output exceeds the limit, by
-0.78 ps and 0.88 ps, and this comparison stays open. The views are up to
-5.9 ps pessimistic on output setup and 4.7 ps on input hold. They are up to
-4.5 ps optimistic on input setup and 4.1 ps on output hold, which the top
-must allow for where it times the block through them. With the
-specification's budgets the FF view gives the bus input a hold slack of
--1.8 ps, where the flat block holds 2.6 ps, so the bus input hold at FF is to
-be taken from the flat block with the hand-off constraints. The scan ports,
-which the wrapper leaves unconstrained, and the shift mode are not compared.
-The check runs outside ``make signoff``.
+With the clock pin driven by an ideal edge in the wrapper and in the flat
+block alike, every functional interface agrees within 0.7 ps, so the
+difference comes from the clock pin alone.
+``pix_clk`` drives 15.4 fF of wire straight into the root buffer of the tree,
+about 100 um away. In the flat block the top's driver sees that wire as a
+distributed load, while a Liberty view offers it as one pin capacitance of
+17.6 fF and takes the slew at the pin as a ramp into the wire. At SS the
+driver's delay is 8.3 ps shorter in the wrapper, and the view's clock arcs
+are 14.2 ps longer for the slew that it gets, so the views read the block's
+clock about 5.9 ps late. Outputs then lose setup and gain hold, and inputs
+gain setup and lose hold. The setup of the Bayer output, the bus output and
+the scan output exceeds the limit by up to 0.88 ps, and this comparison stays
+open. No writer setting removes it, since it needs a buffer at the clock pin,
+which is a layout change. The top must allow for it where it times the block
+through the views. With the specification's budgets the FF view gives the
+bus input a hold slack of -1.6 ps, where the flat block holds 2.9 ps, so the
+bus input hold at FF is to be taken from the flat block with the hand-off
+constraints.
 
 5. Pin order
 ============
@@ -294,7 +327,8 @@ Chains                                     Flops      From scan_in to scan_out
 The 12,645 flops shift out after 791 edges at most. Each chain ends on a
 register that reset clears, so ``scan_out`` is known from the reset on. The
 scan ports stand on the north edge with the pixel input and carry its budgets
-in functional mode.
+in functional mode. The shift views of section 1 time the scan ports and
+``scan_en`` at 100 MHz.
 
 7. Reset
 ========
@@ -313,12 +347,15 @@ The supply and clock figures above are those of the recorded sign-off run of
 ``make signoff`` on a fresh clone of commit 7317d05, which ended in SIGNOFF
 PASS, and the pin figures those of the views committed in that commit, which
 sign-off's rebuilt check found equal to the ones that run built (run record
-Hold Closure and Clean-checkout Sign-off). Hold at FF is met with 0.4 ps to
-spare, inside the block with its own extraction. Flat timing across the top
-was not run here. A top that times the block flat should allow for a few
-picoseconds of hold more than the block alone reads, and take bus input hold
-at FF from the flat block rather than from the FF view (section 4).
+Hold Closure and Clean-checkout Sign-off). The hand-off timing figures of
+section 4 are from the same layout (run record Timing of the Hand-off Views).
+Hold at FF is met with 0.4 ps to spare, inside the block with its own
+extraction. Flat timing across a top was not run here. A top that times the
+block flat should allow for a few picoseconds of hold more than the block
+alone reads, and take bus input hold at FF from the flat block rather than
+from the FF view (section 4).
 
 The figures that rest on the SRAM's typical view are estimates: every path
 through a macro, the power and the static drop. The DRC deck ran on 126 of
-the die's 630 windows. The views-model comparison of section 4 is open.
+the die's 630 windows. The views-model comparison of section 4 is open,
+because of the clock pin's wire.

@@ -3,13 +3,11 @@
 # Shift mode's scan enable held at the scan flops
 # ==============================================================================
 
-# The kit's ICG cells keep their rising CLK to GCLK arc only under a 'when'
-# condition that the timer leaves open once SE is a constant. With scan_en held
-# at 1 at the port, every register behind a clock gate then has no rising clock
-# edge, and its shift paths drop out of the report. The enable is therefore held
-# at the scan flops' own SE pins, and its paths to the gates' SE pins, which
-# stay free and pass the clock, are cut. That is the mode's constant, so nothing
-# that the port's case analysis would time is lost.
+# The kit's ICG cells give their CLK to GCLK arcs 'when' conditions on ENA and
+# SE, and with SE a constant the timer passes no rising edge through them. With
+# scan_en held at 1 at the port, every register behind a clock gate loses its
+# clock edge and its shift paths. The enable is therefore held at the scan
+# flops' SE pins, and its paths to the gates' SE pins, which stay free, are cut.
 proc hold_scan_enable_at_flops {text} {
     set port_line {set_case_analysis 1 [get_ports scan_en]}
     set start [string first $port_line $text]
