@@ -68,6 +68,16 @@ Die margin                            0.27 um above and below, 0.54 um at each s
 Die (outline)                         345.06 by 172.53 um
 ====================================  ===============================
 
+The table and the figure of 55.9% once given in the README come from earlier
+synthesis runs of the frozen RTL. The netlist of the release, 44,021 cells,
+gives 8,184.7 um2 at the start over the same 14,473.1 um2 of free core, which
+is 56.6% (``make check-floorplan`` on the layout of commit 7317d05). Of that
+area 4,610.9 um2 are the 12,645 scan flops, 3,259.0 um2 the other logic,
+194.9 um2 the 6,683 taps and 119.9 um2 the scan enable tree. The difference of
+61.3 um2 from the table lies in the netlist, since the core and the taps are
+the same, and it stays inside the target of 56 +- 1%, so the core was not
+derived again.
+
 The die margin is the least that keeps the rails of the outermost rows and
 the supply pins of their cells inside the die, and twice as much at the sides
 as at top and bottom, so that the die keeps the 2:1 ratio of the core. The
