@@ -202,3 +202,73 @@ the new outline. The case and its settlement are listed below.
        since a taller core would only lower the starting utilization.
      - Floorplan check script (regions at most 70%), trial global route
        without overflow, placed timing
+
+5. Mutant left by the testbench
+===============================
+
+Sign-off's mutant check catches 29 of the 30 mutants that it draws over all
+modules. The one that survives is listed below, with the reason why no test
+can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - In ``rtl/guide_window.v``, line 83, the next state of
+       ``centre_valid`` (``shift_in & newest_real``) is stuck at 1. The cross
+       registers and the guide lanes then load in every cycle after reset,
+       in the blanking and for the phantom group that closes a row as well.
+       No run of the testbench fails.
+     - None
+     - No change, because the mutant changes no output in functional mode.
+       The window register file takes a group's guide only in the cycle in
+       which the group enters it, five cycles after the group's cross. In
+       that cycle both versions present the guide of the same cross, and the
+       extra loads fall in other cycles. Only a row start on the edge of the
+       phantom group would break this, and the row guard of the
+       Launceston-RMS Functional Specification, section 6.2, excludes it.
+     - Proof by induction, listed below
+
+The proof was run by hand with Yosys and SymbiYosys, and its files are not
+kept in the repository. It has two parts. The first proves 19 invariants of
+the row engine (input stage, packet decoder, registers and position counter),
+among them that no row start, real or virtual, is accepted on the edge of a
+phantom group. The second compares the guide window as designed with the
+mutated one, behind one shared line buffer whose SRAM read data are left
+free, with the invariants of the first part assumed. Each guide lane is
+replaced by its valid chain and four gated stages that carry the lane's
+inputs. This is exact, because every stage of ``guide_lane`` is a function of
+the stage before it alone. The clock gates are read as enables, with
+``scan_en`` at 0. The property is that the lanes of both versions present
+equal values at every group that enters the window register file. The runs
+are listed below.
+
+=====================================  ==========================================  =======
+Run                                    Result                                      Time
+=====================================  ==========================================  =======
+Row engine invariants                  Proved, induction of 3 cycles               1 s
+Guide pass, design against mutant      Proved, induction of 16 cycles              40 s
+Cover                                  A group and a phantom group enter the       30 s
+                                       window register file at cycles 13 and 31
+Control, ``centre_valid`` stuck at 0   Fails 13 cycles after reset                 2 min
+Control, without the invariants        Induction fails on a row start at a         1 min
+                                       phantom group
+Equivalence checker, ``scan_en`` 0     Whole block after reset, no answer within   80 min
+                                       40 min in each of two settings
+Equivalence checker, ``scan_en`` free  Differs once ``scan_en`` rises in           11 s
+                                       functional operation
+Random comparison at the ports         No difference in 12,000,000 cycles and      3 min
+                                       4,988,155 beats, 6 seeds, ``scan_en`` 0
+=====================================  ==========================================  =======
+
+A cycle with ``scan_en`` at 1 in the middle of traffic opens every clock gate,
+so the window register file loads whatever guide the lanes hold, and the
+mutant can show there. The Launceston-RMS Interface holds ``scan_en`` at 0 in
+functional mode. Sign-off's mutant check keeps the mutant as a survivor, since
+its own proof did not finish, and the count of 29 of 30 is above its bar.
