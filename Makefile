@@ -397,6 +397,9 @@ run_steps = passed=0; failed=0; \
 
 # Own checks of the targets that sign-off does not measure
 -include scripts/checks.mk
+
+# Proofs that stand beside the testbench
+-include tests/formal/formal.mk
 PROJECT_CHECKS := $(OWN_CHECKS)
 
 # Everything from the RTL to the GDS, the ECO included, then the whole
