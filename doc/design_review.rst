@@ -233,31 +233,49 @@ can catch it.
        extra loads fall in other cycles. Only a row start on the edge of the
        phantom group would break this, and the row guard of the
        Launceston-RMS Functional Specification, section 6.2, excludes it.
-     - Proof by induction, listed below
+     - Proof by induction (``make proof-centre-valid``), listed below
 
-The proof was run by hand with Yosys and SymbiYosys, and its files are not
-kept in the repository. It has two parts. The first proves 19 invariants of
-the row engine (input stage, packet decoder, registers and position counter),
-among them that no row start, real or virtual, is accepted on the edge of a
-phantom group. The second compares the guide window as designed with the
-mutated one, behind one shared line buffer whose SRAM read data are left
-free, with the invariants of the first part assumed. Each guide lane is
-replaced by its valid chain and four gated stages that carry the lane's
-inputs. This is exact, because every stage of ``guide_lane`` is a function of
-the stage before it alone. The clock gates are read as enables, with
-``scan_en`` at 0. The property is that the lanes of both versions present
-equal values at every group that enters the window register file. The runs
-are listed below.
+The proof stands in ``tests/formal/centre_valid`` and runs with Yosys and
+SymbiYosys. ``make proof-centre-valid`` runs both parts and the cover, and
+passes only when every run ends in PASS, so a time-out or an undecided
+induction fails it. ``make proof-centre-valid-bad`` runs the two controls and
+passes only when each fails in the way listed below.
+
+The proof has two parts. The first proves 19 invariants of the row engine
+(input stage, packet decoder, registers and position counter), among them
+that no row start, real or virtual, is accepted on the edge of a phantom
+group. The second compares the guide window as designed with the mutated
+one, behind one shared line buffer whose SRAM read data are left free, with
+the invariants of the first part assumed. The mutated window is written from
+``rtl/guide_window.v`` at every run by replacing the flag's next state, and
+the run stops unless that text stands in the source exactly once. The proof
+therefore follows the RTL, and so does the control with the flag stuck at 0.
+Each guide lane is replaced by its valid chain and four gated stages that
+carry the lane's inputs. This is exact, because every stage of
+``guide_lane`` is a function of the stage before it alone. The clock gates
+are read as enables, with ``scan_en`` at 0. These three simplifications are
+argued here and are not machine-checked. The lane model is a hand-written
+copy of the valid chain and stage gates of ``guide_lane``, so a change there
+must be made in the model as well. The property is that the lanes of both
+versions present equal values at every group that enters the window register
+file.
+
+The runs are listed below. The first five rows come from one run of each
+make target, with Yosys 0.69 and SymbiYosys 0.68. The control without the
+invariants is checked for a failed induction on the comparison while the
+base case holds, and the row start at a phantom group was read from its
+trace. The last three rows were run by hand once, and neither target repeats
+them.
 
 =====================================  ==========================================  =======
 Run                                    Result                                      Time
 =====================================  ==========================================  =======
 Row engine invariants                  Proved, induction of 3 cycles               1 s
-Guide pass, design against mutant      Proved, induction of 16 cycles              40 s
-Cover                                  A group and a phantom group enter the       30 s
+Guide pass, design against mutant      Proved, induction of 16 cycles              38 s
+Cover                                  A group and a phantom group enter the       27 s
                                        window register file at cycles 13 and 31
-Control, ``centre_valid`` stuck at 0   Fails 13 cycles after reset                 2 min
-Control, without the invariants        Induction fails on a row start at a         1 min
+Control, ``centre_valid`` stuck at 0   Fails 13 cycles after reset                 10 s
+Control, without the invariants        Induction fails on a row start at a         34 s
                                        phantom group
 Equivalence checker, ``scan_en`` 0     Whole block after reset, no answer within   80 min
                                        40 min in each of two settings
