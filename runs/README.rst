@@ -292,3 +292,23 @@ give.
      - 0
      - 9,353.0
      - 44,021
+   * - Hand-off views against sign-off and the flat block (handoff_views)
+     - af99290
+     - Views, hand-off timing equal to sign-off, Liberty views 0.88 ps over the 5 ps bound
+     - +8.8
+     - 0
+     - +0.4 at FF
+     - 0
+     - 0
+     - 9,353.0
+     - 44,021
+   * - Clean-checkout make signoff of release 1.0.1 (release_1_0_1)
+     - d609804
+     - GDS, SIGNOFF PASS, 29 checks pass
+     - +8.8
+     - 0
+     - +0.4 at FF
+     - 0
+     - 0
+     - 9,353.0
+     - 44,021

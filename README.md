@@ -11,22 +11,39 @@ register stages.
 
 ![Routed block: the sixteen line-buffer macros labelled by bank, standard cells shaded by unit, the three bus stage strips in red, pins by side](doc/images/layout.png)
 
-The picture shows the routed layout of commit 7317d05 (`make layout-image`).
+The picture shows the routed layout of commit 7317d05, which release 1.0.1 keeps (`make layout-image`).
 
 The block is **signed off**: `make signoff` on a fresh clone of commit
-7317d05 ended in `SIGNOFF PASS launceston: 28 passed` (run record
-`runs/signoff_routed_5.rst`, recorded in `runs/signoff.csv`), and every
-project check passed on the same layout. `signoff/pending` holds no row.
-Hold at FF is met with only 0.4 ps to spare.
+d609804, beside the locked limits, ended its whole sign-off run in
+`SIGNOFF PASS launceston: 29 passed` (run record `runs/release_1_0_1.rst`,
+recorded in `runs/signoff.csv`), with every figure equal to release 1.0's,
+and every project check passed on the same layout. `signoff/pending` holds
+no row. Hold at FF is met with only 0.4 ps to spare. The one step of
+`make signoff` that fails is `views-model` (`16 passed, 1 failed`), listed under
+Open below.
 
-**Release 1.0** is the commit tagged `v1.0`. Its design, layout and views are
-those of commit 7317d05, and `signoff run signoff/launceston.toml --release`
-on them gave `SIGNOFF PASS launceston: 30 passed` (run record, section 6).
+## Releases
+
+Each release is named by the commit of its design, layout and views, the
+commit of its documents, and the run record of its sign-off.
+
+| Release | Design, layout and views | Documents | Sign-off record |
+|---|---|---|---|
+| 1.0 | 7317d05 | 9ddb277 | `runs/signoff_routed_5.rst` (`--release`: `SIGNOFF PASS launceston: 30 passed`) |
+| 1.0.1 | d609804 | RELEASE_DOCS | `runs/release_1_0_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`) |
+
+Release 1.0.1 keeps the RTL, netlist and routed layout of 1.0. It corrects
+the hand-off timing sessions and constraints, adds timing views of the shift
+mode, and records with a proof why the one surviving mutant (the guide
+window's centre-valid flag) changes no output in functional mode
+(`doc/design_review.rst`, section 5).
 
 ## Targets and results
 
-The results below are from that run on the layout of commit 7317d05, and the
-own checks from the same layout, unless the row names another run. The SRAM
+The results below are from the sign-off run of release 1.0.1 on the layout
+of commit 7317d05, rebuilt byte for byte at commit d609804, and the own
+checks from the same run, unless the row names another run. The sign-off
+figures equal those of release 1.0. The SRAM
 has a typical timing view only, so every figure through a macro, power and
 drop are estimates.
 
@@ -42,34 +59,36 @@ drop are estimates.
 | Skew, bus and port registers | 60 ps spread, 30 ps from the mean | 31.7 ps spread, 17.8 ps from the mean at SS (`make check-skew`); sign-off's port register skew 18.0 ps | met |
 | Static IR drop | 2% per rail | 0.58% (4.06 mV) | met |
 | SLVT share | at most 25% of instances | 21.3% of logic cells, 15.9% of all instances (`make check-vt`) | met |
-| Starting utilization | 56% | 55.9% (core 343.98 x 171.99 um, die 345.06 x 172.53 um, exactly 2:1) | met |
+| Starting utilization | 56% | 56.6% (`make check-floorplan`; core 343.98 x 171.99 um, die 345.06 x 172.53 um, exactly 2:1) | met |
 | Size | about 82,000 instances planned | 44,021 synthesized cells, 60,514 placed | smaller than planned |
 | Slew | Liberty's limit (320 ps at SS), clock pins 60 ps at TT | no pin over, clock pins 54.0 ps | met |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS clean | met |
 | Scan | full scan, 16 chains | 12,645 flops in 16 chains of 790 or 791, shift simulation through every chain passes | met |
-| Coverage, mutants | sign-off's bars | lines and branches 100%, mutants 96.7% | met |
+| Coverage, mutants | sign-off's bars | lines and branches 100%, mutants 96.7%; the survivor changes no output in functional mode (proof, `make proof-centre-valid`) | met |
 | Power | estimate, 2 mW per SRAM | 157.9 mW at the workload, TT | reported |
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and cases; the full RTL at
-`LANES` = 4, passing the bench bit-exact and cycle-exact in all eleven runs
-in both simulators and from 17 random start states; synthesis, floorplan,
-power grid, scan, placement, clock tree, routing, ECO and GDS at full size,
-rebuilt byte for byte from a clean checkout (`runs/build_repeat.rst`); the
+`LANES` = 4, passing the bench bit-exact and cycle-exact in every run in both
+simulators and from 17 random start states; synthesis, floorplan, power
+grid, scan, placement, clock tree, routing, ECO and GDS at full size, rebuilt
+byte for byte from a clean checkout (`runs/build_repeat.rst`); the
 equivalence proof of the final netlist against the RTL; sign-off; the
 hand-off views in `views/` and `make views`, with stand-alone hand-off SDCs
-that give the project SDCs' timing within 1 ps (`make views-timing`).
+whose flat timing equals sign-off's worst setup and hold in both modes at SS
+and FF within 0.001 ps (`make views-timing`, `runs/handoff_views.rst`); timing
+views of the shift mode with arcs for `scan_en`.
 
 Open:
-- the hand-off SDCs, timed flat with the hand-off netlist and SPEF, match
-  sign-off's hold in functional mode exactly but read setup at SS 1.4 ps
-  worse, and shift-mode hold up to 22.5 ps better; the cause is not found
-  (`runs/handoff_views.rst`);
 - the Liberty views, timed as one cell with the specification's budgets,
-  differ from the block's own timing by up to 5.9 ps on output setup, over
-  the project's 5 ps bound (`make views-model`, `doc/integration.rst`,
-  section 4);
+  read the block's clock about 5.9 ps late and miss the project's 5 ps bound
+  on the setup of the Bayer output, the bus output and the scan output by up
+  to 0.88 ps (`make views-model`, which `make signoff` runs and which fails).
+  The cause is the clock pin, which drives 15.4 fF of wire straight into the
+  root buffer; with an ideal clock edge every interface agrees within 0.7 ps.
+  A buffer at the clock pin, a layout change, is needed
+  (`runs/handoff_views.rst`, `doc/integration.rst`, section 4);
 - hold at FF has 0.4 ps of margin;
 - every SRAM figure rests on a typical-only view; the DRC deck runs on 126
   of 630 windows; the rtl check rests 789 compare points on random cycles;
@@ -87,7 +106,9 @@ The test command is `make ci` (CI runs it through `.ci/run`): sign-off's
 function checks, synthesis, the layout flow through detailed routing and the
 ECO, the routed-layout check, the equivalence proof, sign-off's early run,
 the floorplan check and the project's own checks. `make signoff` rebuilds
-everything from a clean checkout and runs the whole sign-off, outside CI.
+everything from a clean checkout, writes the hand-off views, runs the whole
+sign-off, holds the views to it (`views-timing`, `views-model`) and runs the
+project's own checks, outside CI.
 `make bench` runs the testbench alone, `make bench-random-start` runs it
 from random start states, `make cases` regenerates the test cases from the
 model, and `make views` writes the hand-off views.
