@@ -30,9 +30,10 @@ commit of its documents, and the run record of its sign-off.
 | Release | Design, layout and views | Documents | Sign-off record |
 |---|---|---|---|
 | 1.0 | 7317d05 | 9ddb277 | `runs/signoff_routed_5.rst` (`--release`: `SIGNOFF PASS launceston: 30 passed`) |
-| 1.0.1 | d609804 | RELEASE_DOCS | `runs/release_1_0_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`) |
+| 1.0.1 | d609804 | d428ab1 | `runs/release_1_0_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`) |
 
-Release 1.0.1 keeps the RTL, netlist and routed layout of 1.0. It corrects
+The figures in this README come from commit d428ab1's documents and the runs
+they name. Release 1.0.1 keeps the RTL, netlist and routed layout of 1.0. It corrects
 the hand-off timing sessions and constraints, adds timing views of the shift
 mode, and records with a proof why the one surviving mutant (the guide
 window's centre-valid flag) changes no output in functional mode
