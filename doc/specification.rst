@@ -438,6 +438,11 @@ Each group of each row, real or virtual, needs three accesses.
 
 The raw bank of group g sees all three accesses, and the guide bank sees read B
 and write W. The macro's read data is valid only in the cycle after a read.
+Each macro is clocked through a clock gate of its own, which passes the clock
+edge only when the macro is enabled for an access. The macro's model draws
+its energy on every clock edge, and the raw banks are enabled on about a
+third of the edges and the guide banks on about a quarter in the workload
+(Launceston-RMS Physical Design, section 10).
 
 Each access of group g of a row starting at t is made at edge t + g + o, with a
 fixed offset o_A, o_B or o_W for read A, read B and write W. The offsets meet

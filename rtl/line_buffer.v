@@ -211,10 +211,16 @@ module line_buffer (
       always @(posedge clk)
         address <= ({8{bank_read_a}} & address_a) | ({8{bank_read_b}} & address_b) | ({8{bank_write_w}} & address_w);
 
+      // Macro clock
+      // The macro's clock pin draws its energy on every edge, whether or
+      // not the macro is enabled, so the clock runs only in access cycles.
+      wire         macro_clk;
       wire [255:0] read_data;
 
+      clock_gate macro_gate (.clk(clk), .enable(enable), .test_enable(test_enable), .gated_clk(macro_clk));
+
       sram_256x256 memory (
-        .clk   (clk),
+        .clk   (macro_clk),
         .ce    (enable),
         .we    (write),
         .addr  (address),
@@ -259,10 +265,16 @@ module line_buffer (
       always @(posedge clk)
         address <= ({8{bank_read_b}} & address_b) | ({8{bank_write_w}} & address_w);
 
+      // Macro clock
+      // The macro's clock pin draws its energy on every edge, whether or
+      // not the macro is enabled, so the clock runs only in access cycles.
+      wire         macro_clk;
       wire [255:0] read_data;
 
+      clock_gate macro_gate (.clk(clk), .enable(enable), .test_enable(test_enable), .gated_clk(macro_clk));
+
       sram_256x256 memory (
-        .clk   (clk),
+        .clk   (macro_clk),
         .ce    (enable),
         .we    (write),
         .addr  (address),
