@@ -94,6 +94,50 @@ proc nearest_way {strip end} {
     return $best
 }
 
+# Chain order by clock leaf
+# Once the tree stands, each half of the strip is cut into bins along its
+# way. In a bin the flops of one clock net follow each other, and the nets
+# follow in falling order of their clock arrival, so that a scan hop sees
+# either one leaf's skew or an earlier capture clock. Only the hops between
+# bins can meet a later clock. Bins keep their order along the way.
+proc leaf_order {order arrivals bin_height} {
+    set half [expr {[llength $order] / 2}]
+    set bins [dict create]
+    set rank 0
+    foreach inst $order {
+        set net [[[$inst findITerm CLK] getNet] getName]
+        set bin [list [expr {$rank >= $half}] [expr {[flop_y $inst] / $bin_height}]]
+        dict lappend bins $bin [list $rank $net $inst]
+        incr rank
+    }
+    set keyed {}
+    dict for {bin members} $bins {
+        set sum 0
+        foreach member $members {
+            incr sum [lindex $member 0]
+        }
+        lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set result {}
+    foreach bin [lsort -real -index 0 $keyed] {
+        set groups [dict create]
+        foreach member [lindex $bin 1] {
+            dict lappend groups [lindex $member 1] $member
+        }
+        set timed {}
+        foreach net [dict keys $groups] {
+            lappend timed [list [dict get $arrivals $net] $net]
+        }
+        set nets [lmap pair [lsort -real -decreasing -index 0 $timed] {lindex $pair 1}]
+        foreach net $nets {
+            foreach member [dict get $groups $net] {
+                lappend result [lindex $member 2]
+            }
+        }
+    }
+    return $result
+}
+
 # Cut into strips
 # The flops are cut into vertical strips of equal count, west to east, one
 # chain each.
@@ -145,7 +189,7 @@ proc choose_chain_ends {flops count} {
 # Stitching
 # Every scan input is taken off its old neighbour and joined to the new one.
 # A flop's output net keeps its functional loads.
-proc stitch_chains {count} {
+proc stitch_chains {count {arrivals {}} {bin_height 0}} {
     set block [ord::get_db_block]
     set flops [scan_flops]
     set ends [choose_chain_ends $flops $count]
@@ -162,7 +206,11 @@ proc stitch_chains {count} {
 
     set chain 0
     foreach strip [cut_strips $rest $count] end [lrange $ends 0 end] {
-        set order [concat [strip_order $strip [nearest_way $strip $end]] [list $end]]
+        set order [strip_order $strip [nearest_way $strip $end]]
+        if {[dict size $arrivals]} {
+            set order [leaf_order $order $arrivals $bin_height]
+        }
+        lappend order $end
         set port [$block findBTerm "scan_in\[$chain\]"]
         set previous [$port getNet]
         if {$previous eq "NULL"} {

@@ -8,19 +8,42 @@ source [file join [file dirname [info script]] clock_skew.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 set block [ord::get_db_block]
 
-# SRAM clock pins off the clock
-# The tree builder would give the macros a tree of their own, balanced
-# without regard to the registers that feed them. Their clock pins leave the
-# clock until the register tree stands, and take taps on it below.
+# Clock entry buffer out of the way
+# The tree is built from the clock port as if the entry buffer were not
+# there, since the tree builder would put a root buffer of its own on each
+# side of it. The buffer takes the tree's root net back once the tree
+# stands.
 set clock_net [[$block findBTerm $clock_port] getNet]
+set entry [$block findInst $clock_entry_name]
+set entry_net [$block findNet $clock_entry_net]
+$entry setDoNotTouch 0
+[$entry findITerm A] disconnect
+foreach iterm [$entry_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $clock_net
+    }
+}
+
+# SRAM clock gates off the clock
+# Each macro's clock runs through a clock gate of its own. The tree builder
+# would give those gates a tree of their own, balanced without regard to the
+# registers that feed the macros. The gates' clock pins leave the clock
+# until the register tree stands, and take taps on it below.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
         set pin [$inst findITerm $sram_clock_pin]
-        if {[$pin getNet] ne $clock_net} {
-            error "[$inst getName] is not clocked by $clock_port"
+        set gate ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
         }
-        $pin disconnect
+        if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $clock_net} {
+            error "[$inst getName] is not clocked through a clock gate on $clock_port"
+        }
+        [$gate findITerm CLK] disconnect
         lappend sram_clocks $pin
     }
 }
@@ -32,6 +55,14 @@ puts "SRAM clock pins taken off the clock: [llength $sram_clocks]"
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -apply_ndr none
+
+# Clock entry buffer back in
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $entry_net
+}
+[$entry findITerm A] connect $clock_net
+$entry setDoNotTouch 1
 
 # Ungated tree
 # The nets from the clock port down through tree buffers alone, by level.
@@ -75,6 +106,10 @@ foreach net [concat {*}[lrange $tree 0 [expr {$trunk_levels - 1}]]] {
     puts "trunk net [$net getName]"
 }
 
+proc sta_pin {iterm} {
+    return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
 # Propagated clocks
 # The constraints are read again behind the tree, so that the port budgets
 # count from the mean arrival at the registers.
@@ -82,12 +117,36 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Chains by clock leaf
+# The chains are stitched again by the clock arrival of each leaf net at the
+# fast corner, where scan hold binds.
+source [file join [file dirname [info script]] chains.tcl]
+set fast_scene [lindex $timing_corners end]
+set leaf_arrivals [dict create]
+foreach inst [scan_flops] {
+    set clock_pin [$inst findITerm CLK]
+    set name [[$clock_pin getNet] getName]
+    if {![dict exists $leaf_arrivals $name]} {
+        dict set leaf_arrivals $name [clock_arrival [sta_pin $clock_pin] $fast_scene]
+    }
+}
+puts "leaf nets of the scan flops: [dict size $leaf_arrivals]"
+stitch_chains $scan_chain_count $leaf_arrivals [ord::microns_to_dbu $scan_bin_height]
+
+# Scan enable tree again
+# The tree stage and its repairs move clock gates and flops away from the
+# tiles that the scan enable tree was built on, which left leaf nets of
+# 100 um and more. The tree is built again on the final places.
+remove_scan_enable_tree
+build_scan_enable_tree
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clock taps
-# Each SRAM clock pin takes a buffer of its own beside the pin, fed from the
+# Each macro's clock gate stands beside the macro's clock pin, fed from the
 # ungated tree net near the pin whose arrival lets the pin lead the
 # registers' mean by the set lead at the fast corner. The clock then covers
 # the macros' input hold, and the reads gain as much.
-set fast_scene [lindex $timing_corners end]
 set register_pins [register_clock_pins]
 set register_mean [mean_arrival $register_pins $fast_scene]
 set reach [ord::microns_to_dbu $sram_tap_reach]
@@ -124,34 +183,36 @@ proc nearest_tap {x y aim} {
     return $best
 }
 
-proc sta_pin {iterm} {
-    return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-}
 
-# The buffer stands in the channel beside the pin, clear of the halo. Its
-# delay is first taken as set, and each tap is chosen again once it is
-# known. The buffers are then kept out of repair.
+# The gate stands in the channel beside the pin, clear of the halo, in a
+# stronger size that drives the pin as a clock buffer would. Its delay is
+# first taken as set, and each tap is chosen again once it is known. The
+# gates are then kept out of repair.
 set tap_aim [expr {$register_mean - $sram_clock_lead - $sram_tap_delay}]
 set taps {}
-set tap_index 0
+set db [ord::get_db]
 foreach pin $sram_clocks {
     set inst [$pin getInst]
     lassign [$pin getAvgXY] - pin_x pin_y
     set box [$inst getBBox]
     set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
-    set buffer_x [expr {$pin_x + $side * [ord::microns_to_dbu [expr {$halo_pin_side + 0.5}]]}]
-    $pin connect [nearest_tap $pin_x $pin_y $tap_aim]
-    set buffer [insert_buffer -buffer_cell $sram_tap_buffer -load_pins [sta_pin $pin] \
-        -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]] \
-        -buffer_name sram_clock_tap_$tap_index -net_name sram_clock_$tap_index]
-    lappend taps [list $pin [$block findInst [get_full_name $buffer]]]
-    incr tap_index
+    set gate_x [expr {$pin_x + $side * [ord::microns_to_dbu [expr {$halo_pin_side + 0.5}]]}]
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    $gate swapMaster [$db findMaster $sram_gate_master]
+    $gate setLocation $gate_x [expr {$pin_y - $pin_y % [[$gate getMaster] getHeight]}]
+    [$gate findITerm CLK] connect [nearest_tap $pin_x $pin_y $tap_aim]
+    lappend taps [list $pin $gate]
 }
+detailed_placement
 estimate_parasitics -placement
 
 foreach tap $taps {
-    lassign $tap pin buffer
-    set input [$buffer findITerm A]
+    lassign $tap pin gate
+    set input [$gate findITerm CLK]
     set delay [expr {[clock_arrival [sta_pin $pin] $fast_scene] - [clock_arrival [sta_pin $input] $fast_scene]}]
     lassign [$pin getAvgXY] - pin_x pin_y
     set net [nearest_tap $pin_x $pin_y [expr {$register_mean - $sram_clock_lead - $delay}]]
@@ -159,8 +220,8 @@ foreach tap $taps {
         $input disconnect
         $input connect $net
     }
-    $buffer setDoNotTouch 1
-    puts [format "SRAM tap %s on %s, buffer %.1f ps" [[$pin getInst] getName] [$net getName] $delay]
+    $gate setDoNotTouch 1
+    puts [format "SRAM gate %s on %s, gate %.1f ps" [[$pin getInst] getName] [$net getName] $delay]
 }
 detailed_placement
 

@@ -179,4 +179,76 @@ source [file join [file dirname [info script]] pdn.tcl]
 # Pins
 source [file join [file dirname [info script]] pins.tcl]
 
+# Clock entry buffer
+# The clock pin drives one buffer in the row under it, fixed before
+# placement, so that the pin's own net stays a few micrometres long. The
+# hand-off views then see a buffer's input as the clock load, and the long
+# wire to the tree's root lies behind it. The buffer takes the free sites
+# nearest the pin, beside the stage 2 strip.
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set entry_master [[ord::get_db] findMaster $clock_entry_buffer]
+set entry_width [$entry_master getWidth]
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
+        lappend blocked [$inst getBBox]
+    }
+}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend blocked $box
+    }
+}
+proc site_free {x0 y0 x1 y1} {
+    global blocked
+    foreach box $blocked {
+        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+            return 0
+        }
+    }
+    return 1
+}
+set best {}
+set best_distance 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set distance_y [expr {[$pin_box yMin] - [$row_box yMax]}]
+    if {$distance_y > [ord::microns_to_dbu $clock_entry_reach]} {
+        continue
+    }
+    set site [$row getSpacing]
+    for {set x [$row_box xMin]} {$x + $entry_width <= [$row_box xMax]} {incr x $site} {
+        set distance [expr {abs($x + $entry_width / 2 - $pin_x) + $distance_y}]
+        if {$distance > [ord::microns_to_dbu $clock_entry_reach] || ($best ne "" && $distance >= $best_distance)} {
+            continue
+        }
+        if {[site_free $x [$row_box yMin] [expr {$x + $entry_width}] [$row_box yMax]]} {
+            set best [list $x [$row_box yMin] [$row getOrient]]
+            set best_distance $distance
+        }
+    }
+}
+if {$best eq ""} {
+    error "no free site within $clock_entry_reach um of the clock pin"
+}
+set clock_net [[$block findBTerm $clock_port] getNet]
+set entry_net [odb::dbNet_create $block $clock_entry_net]
+$entry_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $entry_net
+}
+set entry [odb::dbInst_create $block $entry_master $clock_entry_name]
+[$entry findITerm A] connect $clock_net
+[$entry findITerm Y] connect $entry_net
+$entry setOrient [lindex $best 2]
+$entry setLocation [lindex $best 0] [lindex $best 1]
+$entry setPlacementStatus FIRM
+$entry setDoNotTouch 1
+global_connect
+puts [format "clock entry buffer %s at (%.3f, %.3f) um, %.3f um from the pin" $clock_entry_name \
+    [ord::dbu_to_microns [lindex $best 0]] [ord::dbu_to_microns [lindex $best 1]] \
+    [ord::dbu_to_microns $best_distance]]
+
 write_db $::env(FLOW_RESULTS)/1_floorplan.odb

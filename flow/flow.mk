@@ -67,7 +67,7 @@ LATE_COMMON  := flow/clock_skew.tcl flow/reports.tcl $(SHIFT_SDC)
 
 late_environment = FLOW_CORNERS="slow fast" FLOW_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)"
 
-CTS_INPUTS = $(PNR_DIR)/3_place.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow/cts.tcl
+CTS_INPUTS = $(PNR_DIR)/3_place.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow/cts.tcl flow/chains.tcl
 
 cts: place
 	@$(call stamped,$(PNR_DIR)/4_cts.sha256,$(CTS_INPUTS),$(PNR_DIR)/4_cts.odb,$(MAKE) --no-print-directory cts-run)

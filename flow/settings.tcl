@@ -75,6 +75,9 @@ set scan_enable_leaf_loads 16
 # The chain ends are registers that reset clears, but for the packet
 # decoder's, whose payload count loads from the packet words.
 set chain_end_exceptions {decoder.*}
+# Once the tree stands, the chains are ordered by clock arrival within bins
+# of this height along each half strip.
+set scan_bin_height  20.0
 
 # Placement
 set placement_density 0.62
@@ -85,16 +88,20 @@ set setup_margin      0.0
 # the share that on-chip variation takes. The SRAM lead is their clock's lead
 # over the registers' mean at the fast corner, where input hold binds.
 set clock_port        pix_clk
+set clock_entry_buffer BUFx16f_ASAP7_75t_L
+set clock_entry_name  clock_entry
+set clock_entry_net   clock_entry_out
+set clock_entry_reach 5.0
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew    25.0
-set trunk_levels      3
+set trunk_levels      4
 set sram_clock_pin    clk
 set sram_clock_lead   45.0
-set sram_tap_buffer   BUFx4_ASAP7_75t_L
+set sram_gate_master  ICGx4_ASAP7_75t_L
 set sram_tap_delay    30.0
-set sram_tap_reach    30.0
+set sram_tap_reach    45.0
 set cts_setup_margin  10.0
 set hold_margin       10.0
 
@@ -127,8 +134,8 @@ set filler_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_
 # and one register that setup repair upsized was legalized 67 um from its
 # port, where its clock pin broke the clock slew limit.
 set eco_setup_margin         15.0
-set eco_hold_margin           3.0
-set eco_signoff_hold_margin   2.0
+set eco_hold_margin           6.0
+set eco_signoff_hold_margin   7.0
 set eco_signoff_setup_margin  4.0
 set eco_signoff_rounds        1
 
