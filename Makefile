@@ -398,13 +398,16 @@ run_steps = passed=0; failed=0; \
 # Own checks of the targets that sign-off does not measure
 -include scripts/checks.mk
 
+# Flat hold inside a small top
+-include scripts/top_hold.mk
+
 # Proofs that stand beside the testbench
 -include tests/formal/formal.mk
 PROJECT_CHECKS := $(OWN_CHECKS)
 
 # Everything from the RTL to the GDS, the ECO included, then the whole
 # sign-off run and the project's own checks. Outside CI.
-SIGNOFF_STEPS := synth layout views signoff-whole views-timing views-model check-floorplan check-flow equiv-final \
+SIGNOFF_STEPS := synth layout views signoff-whole views-timing views-model top-hold check-floorplan check-flow equiv-final \
     bench-random-start class-paths $(PROJECT_CHECKS)
 
 # The hand-off views are held to the whole run's own report.
