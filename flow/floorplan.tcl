@@ -187,7 +187,7 @@ source [file join [file dirname [info script]] pins.tcl]
 # nearest the pin, beside the stage 2 strip.
 set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set entry_master [[ord::get_db] findMaster $clock_entry_buffer]
+set entry_master [[ord::get_db] findMaster $clock_entry]
 set entry_width [$entry_master getWidth]
 set blocked {}
 foreach inst [$block getInsts] {

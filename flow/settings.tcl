@@ -85,10 +85,12 @@ set setup_margin      0.0
 
 # Clock tree
 # The tree is built of LVT buffers, which cut its insertion delay and with it
-# the share that on-chip variation takes. The SRAM lead is their clock's lead
-# over the registers' mean at the fast corner, where input hold binds.
+# the share that on-chip variation takes. The clock entry buffer stands
+# within the reach of the clock pin. The SRAM lead is the macro clock's lead
+# over the registers' mean at the fast corner, where input hold binds, and
+# the tap delay is the first guess of the macro clock gate's delay.
 set clock_port        pix_clk
-set clock_entry_buffer BUFx16f_ASAP7_75t_L
+set clock_entry       BUFx16f_ASAP7_75t_L
 set clock_entry_name  clock_entry
 set clock_entry_net   clock_entry_out
 set clock_entry_reach 5.0
@@ -123,16 +125,18 @@ set filler_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_
 
 # ECO
 # The setup margin is the one that sign-off's reading should keep. Hold
-# keeps 3 ps on the router's extraction, since a margin of 8 ps, which would
-# cover its gap to sign-off's, put 3,097 hold buffers into one round that the
-# router could not finish. A last round repairs slew, setup and hold on
-# sign-off's extraction, where the ECO's timer read worst hold at FF as
-# sign-off did and worst setup at SS 1.6 ps better, because each session
-# takes its own register as the mean clock arrival. It keeps 2 ps of hold
-# and 4 ps of setup, and a hold buffer must leave setup its 4 ps. One such
-# round runs: in further rounds the reroutes moved setup by up to 220 ps,
-# and one register that setup repair upsized was legalized 67 um from its
-# port, where its clock pin broke the clock slew limit.
+# keeps 6 ps on the router's extraction, which reads up to 7 ps better than
+# sign-off's. With the chains ordered by clock arrival few hops need hold
+# delay, so the rounds stay small enough for the router. A last round
+# repairs slew, setup and hold on sign-off's extraction, where the ECO's
+# timer read worst hold at FF as sign-off did and worst setup at SS 1.6 ps
+# better, because each session takes its own register as the mean clock
+# arrival. It keeps 7 ps of hold, so that the block keeps its own margin
+# against the 4 to 6 ps that flat timing inside a top can take, and 4 ps of
+# setup, and a hold buffer must leave setup its 4 ps. One such round runs:
+# in further rounds the reroutes moved setup by up to 220 ps, and one
+# register that setup repair upsized was legalized 67 um from its port,
+# where its clock pin broke the clock slew limit.
 set eco_setup_margin         15.0
 set eco_hold_margin           6.0
 set eco_signoff_hold_margin   7.0
