@@ -186,13 +186,69 @@ proc choose_chain_ends {flops count} {
     return $ends
 }
 
+# Port ends of standing chains
+# Once the ports have buffers, and repair has hung functional loads on the
+# nets that the buffers drive, a chain keeps its ports, its port buffers and
+# its last flop. The last flop is found from scan_out through buffers, and
+# the net that the first flop takes from scan_in through buffers alone.
+proc buffer_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc chain_last_flop {chain} {
+    set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+    while {[set inst [buffer_driver $net]] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+    }
+    if {$inst eq "" || ![regexp {^SDFHx\d_} [[$inst getMaster] getName]]} {
+        error "scan_out\[$chain\] is not driven by a scan flop through buffers"
+    }
+    return $inst
+}
+
+proc chain_first_net {chain} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "scan_in\[$chain\] reaches [llength $loads] pins on [$net getName]"
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
 # Stitching
 # Every scan input is taken off its old neighbour and joined to the new one.
-# A flop's output net keeps its functional loads.
+# A flop's output net keeps its functional loads. With clock arrivals given,
+# the chains keep their ports and last flops and only their order changes.
 proc stitch_chains {count {arrivals {}} {bin_height 0}} {
     set block [ord::get_db_block]
     set flops [scan_flops]
-    set ends [choose_chain_ends $flops $count]
+    set keep_ports [expr {[dict size $arrivals] > 0}]
+    if {$keep_ports} {
+        set ends {}
+        set first_nets {}
+        for {set chain 0} {$chain < $count} {incr chain} {
+            lappend ends [chain_last_flop $chain]
+            lappend first_nets [chain_first_net $chain]
+        }
+    } else {
+        set ends [choose_chain_ends $flops $count]
+    }
     set rest $flops
     foreach inst $ends {
         set rest [lsearch -all -inline -not -exact $rest $inst]
@@ -211,11 +267,15 @@ proc stitch_chains {count {arrivals {}} {bin_height 0}} {
             set order [leaf_order $order $arrivals $bin_height]
         }
         lappend order $end
-        set port [$block findBTerm "scan_in\[$chain\]"]
-        set previous [$port getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-            $port connect $previous
+        if {$keep_ports} {
+            set previous [lindex $first_nets $chain]
+        } else {
+            set port [$block findBTerm "scan_in\[$chain\]"]
+            set previous [$port getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+                $port connect $previous
+            }
         }
         foreach inst $order {
             [$inst findITerm SI] connect $previous
@@ -226,11 +286,13 @@ proc stitch_chains {count {arrivals {}} {bin_height 0}} {
                 $output connect $previous
             }
         }
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        if {[$port getNet] ne "NULL"} {
-            $port disconnect
+        if {!$keep_ports} {
+            set port [$block findBTerm "scan_out\[$chain\]"]
+            if {[$port getNet] ne "NULL"} {
+                $port disconnect
+            }
+            $port connect $previous
         }
-        $port connect $previous
 
         set longest 0
         for {set index 1} {$index < [llength $order]} {incr index} {
