@@ -189,8 +189,10 @@ proc choose_chain_ends {flops count} {
 # Port ends of standing chains
 # Once the ports have buffers, and repair has hung functional loads on the
 # nets that the buffers drive, a chain keeps its ports, its port buffers and
-# its last flop. The last flop is found from scan_out through buffers, and
-# the net that the first flop takes from scan_in through buffers alone.
+# its last flop. The last flop is found from scan_out through buffers and
+# the inverter pairs of repair, and the net that the first flop takes is the
+# one that holds the old first flop's scan input, behind scan_in's buffers
+# and inverter pairs.
 proc buffer_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -202,33 +204,36 @@ proc buffer_driver {net} {
 
 proc chain_last_flop {chain} {
     set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
-    while {[set inst [buffer_driver $net]] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+    while {[set inst [buffer_driver $net]] ne "" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         set net [[$inst findITerm A] getNet]
     }
     if {$inst eq "" || ![regexp {^SDFHx\d_} [[$inst getMaster] getName]]} {
-        error "scan_out\[$chain\] is not driven by a scan flop through buffers"
+        error "scan_out\[$chain\] is not driven by a scan flop through buffers and inverters"
     }
     return $inst
 }
 
 proc chain_first_net {chain} {
-    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
-    while {1} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
+    set frontier [list [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return $net
+                }
+                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
             }
         }
-        if {[llength $loads] != 1} {
-            error "scan_in\[$chain\] reaches [llength $loads] pins on [$net getName]"
-        }
-        set inst [[lindex $loads 0] getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return $net
-        }
-        set net [[$inst findITerm Y] getNet]
+        set frontier $next
     }
+    error "scan_in\[$chain\] reaches no scan input through buffers and inverters"
 }
 
 # Stitching
