@@ -290,3 +290,66 @@ so the window register file loads whatever guide the lanes hold, and the
 mutant can show there. The Launceston-RMS Interface holds ``scan_en`` at 0 in
 functional mode. Sign-off's mutant check keeps the mutant as a survivor, since
 its own proof did not finish, and the count of 29 of 30 is above its bar.
+
+6. Changes for release 1.1
+==========================
+
+Release 1.1 clocks each line-buffer macro through a clock gate of its own,
+buffers the clock at its pin, and orders the scan chains by clock arrival
+once the tree is built. Each change was reviewed by working its hazards
+through the RTL and the flow. The cases and their settlement are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 12
+     - A macro clock gate enabled by anything other than the bank's own
+       ``enable`` register would drop or add an edge. The register is set at
+       edge e from the bank's access decode, the gate's latch takes it while
+       the clock is low, and the macro samples ``ce_in`` at edge e+1, so the
+       gate passes exactly the edges at which the macro is enabled. In shift
+       mode the gate's test enable (``scan_en``) keeps the clock running.
+     - High
+     - The gate's enable is the same register that drives ``ce_in``.
+     - Bench on the RTL, 14 of 14 runs; gate-level bench in sign-off
+   * - 13
+     - The gate adds about 31 ps at FF to the macro clock, which would cut
+       the 45 ps lead that covers the macros' input hold.
+     - Medium
+     - The gate stands beside the macro's clock pin in place of the tap
+       buffer, and each tap is chosen again with the gate's measured delay.
+     - Clock tree stage report of the SRAM lead; sign-off hold at FF
+   * - 14
+     - With the clock entry buffer in front of the tree, the tree builder
+       puts a root buffer on each side of it, two extra levels and 35 ps of
+       latency in a trial.
+     - Medium
+     - The tree is built from the port with the entry buffer set aside, and
+       the buffer takes the root net back once the tree stands.
+     - Clock tree stage depth and latency; ``make views-model``
+   * - 15
+     - Ordering the chains again after the ports have buffers, and after
+       repair has hung functional loads on the net that a scan-out buffer
+       drives, leaves that net without its port but still named after it.
+       The DEF then joins it to the port again, and the netlist read back
+       from the DEF ties the write enable of raw bank 3 to its bank enable.
+       The equivalence proof of the flow's own netlist passes, and the
+       gate-level bench of sign-off fails.
+     - High
+     - Each chain keeps its ports, its port buffers and its last flop, and
+       only the order between them changes.
+     - Gate-level bench in sign-off on the final netlist
+   * - 16
+     - The tree builder moves clock gates toward their registers after the
+       scan enable tree was built, and one leaf net of the scan enable tree
+       reached 100 um, with 310.6 ps of slew against the limit of 320 ps.
+     - Medium
+     - The scan enable tree is built again after the clock tree.
+     - Sign-off's slew check

@@ -286,6 +286,18 @@ east, one chain each. A chain runs down one half of its strip and back up
 the other, south down the west half and north up the east half unless
 another of the four ways ends nearer its last flop.
 
+Once the clock tree stands, the order within each chain is set a third time,
+by clock arrival. Each half strip is cut into bins 20 um long along the
+chain's way. In a bin the flops of one clock net follow each other, and the
+nets follow in falling order of their arrival at FF, so that a scan hop sees
+either the skew of one leaf net or a capture clock that comes earlier than
+the launch clock. Only the hops between bins can meet a later clock. The
+chains keep their members, their ports, the port buffers and their last
+flops, since repair has already hung functional loads on the nets behind
+some scan-out buffers. A hop between flops of one leaf net keeps about
+24 ps of hold at FF without any delay cell, because the clock-to-output of
+35 to 45 ps exceeds the SI hold time and the 8 ps uncertainty.
+
 Each chain ends on a register that reset clears, so that ``scan_out`` is
 known after reset in functional mode. These are the registers that
 synthesis mapped with a synchronous reset value, found by the kind in their
@@ -301,7 +313,11 @@ enable pins are gathered in 6 um tiles, and each tile takes one leaf buffer
 for at most 16 pins at the centre of its pins. The leaf buffers are gathered
 again in tiles four and sixteen times as wide. The tree of the first
 placement is taken down and built anew on the placed flops, so that no leaf
-net spans flops that placement moved apart. The figures are listed below.
+net spans flops that placement moved apart. It is built a third time after
+the clock tree, because the tree builder moves clock gates toward their
+registers, up to 100 um from the tile that the tree was built on, which
+left a leaf net of 100 um and 310.6 ps of slew at a gate's SE pin in release
+1.0.1. The figures are listed below.
 
 ==============================  ==================================================
 Item                            Value
