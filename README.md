@@ -13,14 +13,18 @@ register stages.
 
 The picture shows the routed layout of commit 7317d05, which release 1.0.1 keeps (`make layout-image`).
 
-The block is **signed off**: `make signoff` on a fresh clone of commit
-d609804, beside the locked limits, ended its whole sign-off run in
-`SIGNOFF PASS launceston: 29 passed` (run record `runs/release_1_0_1.rst`,
-recorded in `runs/signoff.csv`), with every figure equal to release 1.0's,
-and every project check passed on the same layout. `signoff/pending` holds
-no row. Hold at FF is met with only 0.4 ps to spare. The one step of
-`make signoff` that fails is `views-model` (`16 passed, 1 failed`), listed under
-Open below.
+Release 1.0.1 (commit d609804) is the signed-off release. Main holds the
+release 1.1 candidate: each line-buffer macro clocked through its own clock
+gate, a clock entry buffer at the pin, scan chains ordered by clock arrival
+and the scan enable tree built again after the clock tree. In a fresh clone
+of commit 8b862a3, `make signoff` passed every step but the whole sign-off
+run, which failed only its `rebuilt` check because the views of 1.0.1 were
+still committed; the views of that layout are committed since (bb18989).
+That run measured power 111.8 mW at the workload (157.9 in 1.0.1), setup
++1.4 ps at SS, hold +3.1 ps at FF, 9,104 um2 of cells (9,353 in 1.0.1);
+`views-model` and `top-hold` passed (run record `runs/release_1_1.rst`).
+The whole run has not yet passed on the committed views, and
+`signoff run --release` was not run.
 
 ## Releases
 
@@ -82,6 +86,10 @@ and FF within 0.001 ps (`make views-timing`, `runs/handoff_views.rst`); timing
 views of the shift mode with arcs for `scan_en`.
 
 Open:
+- release 1.1: the whole sign-off run on the committed views of commit
+  8b862a3's layout, and `signoff run --release`, were not run;
+- hold at FF is +3.1 ps at sign-off, short of the +6 ps that the block is to
+  keep for flat timing in a top (`signoff/pending`);
 - the Liberty views, timed as one cell with the specification's budgets,
   read the block's clock about 5.9 ps late and miss the project's 5 ps bound
   on the setup of the Bayer output, the bus output and the scan output by up
