@@ -31,10 +31,12 @@ Worst hold, FF                +0.4 ps         +3.1 ps
 Setup after global route      +0.9 ps         -1.2 ps
 Setup after detailed route    -105.2 ps       -1.9 ps
 views-model                   failed          passed
-Hold buffers, final           5,750           not counted
+Hold buffers, final           5,750           3,738
 ============================  ==============  ==============
 
 The power figure rests on the SRAM's model, which charges its energy on
 every clock edge, and is an estimate. Hold at FF misses the block's own
-+6 ps aim and is listed in ``signoff/pending``. The hold-buffer count of
-this layout and the clock network's power were not taken in the session.
++6 ps aim and is listed in ``signoff/pending``. Hold buffers were counted by
+``scripts/hold_buffers.py`` on the two final netlists: scan-in 3,826 to
+1,602, functional 1,661 to 2,023, SRAM inputs 28 to 17, 465.7 to 298.0 um2.
+The clock network's power of this layout was not split out.
