@@ -63,7 +63,7 @@ place-run:
 # Clock tree and timing repair
 # ------------------------------------------------------------------------------
 # From the clock tree on, both corners and both modes are timed together.
-LATE_COMMON  := flow/clock_skew.tcl flow/reports.tcl $(SHIFT_SDC)
+LATE_COMMON  := flow/clock_skew.tcl flow/reports.tcl flow/hold_mend.tcl $(SHIFT_SDC)
 
 late_environment = FLOW_CORNERS="slow fast" FLOW_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)"
 

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_skew.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] hold_mend.tcl]
 set ::clock_tree_built 1
 read_constraints
 hook before_repair
@@ -30,7 +31,9 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set mends [mend_hold_endpoints $hold_margin]
 detailed_placement
+report_mends $mends
 global_route -end_incremental
 check_placement
 

@@ -143,6 +143,17 @@ set eco_signoff_hold_margin   7.0
 set eco_signoff_setup_margin  4.0
 set eco_signoff_rounds        1
 
+# Hold repair on global routes stops with hundreds of endpoints short of its
+# margin, since the rows are packed where the fixes want their cells. Each such endpoint
+# whose setup slack exceeds the room below then gets one buffer before its
+# pin alone (hold_mend.tcl). On the layout of commit 8b862a3 the ECO had
+# ended at +3.1 ps of hold at FF; with these 405 buffers it ended at +7.0 ps,
+# and setup at SS at +10.5 ps against +1.5 ps. The same mend on the routed
+# layout, after the ECO, failed: the legalizer skips sites under wires, moved
+# the buffers 34 to 61 um, and setup at SS fell to -30.0 ps.
+set mend_master          BUFx2_ASAP7_75t_R
+set mend_setup_room      60.0
+
 # A routed net counts as detoured when its wire exceeds both the length and
 # the multiple of its pins' span below.
 set eco_detour_length 60.0
