@@ -128,6 +128,17 @@ report-SS_shift report-FF_func report-FF_shift: report-%: report-layout
 	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/flow_reports.tcl > $(REPORT_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(REPORT_DIR)/$*.log; exit 1; }
 
+# Detoured nets of the detailed route, before the ECO, on paths within 30 ps
+# of failing: the rule that the ECO uses to pick nets to route again, on the
+# router's own extraction.
+DETOUR_REPORT := build/pnr/reports/5_route_detours.txt
+detour-report:
+	@test -f build/pnr/5_route.odb || { echo "detour-report: build/pnr/5_route.odb is missing"; exit 1; }
+	$(layout_environment) $(late_environment) FLOW_DB_IN=build/pnr/5_route.odb \
+	    FLOW_ROUTED_SPEF=build/pnr/launceston.routed.spef DETOUR_SLACK=30 DETOUR_LENGTH=60 DETOUR_RATIO=2 \
+	    $(call layout_run,scripts/detour_report.tcl,$(DETOUR_REPORT))
+	grep "^detour" $(DETOUR_REPORT)
+
 check-flow:
 	status=0; $(MAKE) --no-print-directory -j $(THREADS) $(addprefix report-,$(REPORT_SESSIONS)) || status=$$?; \
 	tclsh scripts/check_flow.tcl signoff/pending "$(ROUTER_LOGS)" $(REPORT_DIR)/SS_func.log \
@@ -428,6 +439,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/signoff-function build/signoff-early \
 	    $(REPORT_DIR) $(BAD_REPORT_DIR) $(VIEWS_DIR)
 
-.PHONY: cases bench bench-random-start bench-faults synth-timing place layout check-floorplan equiv-placed equiv-final report-layout \
+.PHONY: cases bench bench-random-start bench-faults synth-timing place layout check-floorplan equiv-placed equiv-final report-layout detour-report \
     check-flow check-flow-bad feed-points views check-function early signoff-whole \
     signoff ci clean
