@@ -32,6 +32,10 @@ GROUPS = [
 ]
 SKIPPED_MASTERS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
+# The buffer that the floorplan fixes beside the clock pin
+CLOCK_ENTRY  = "clock_entry"
+ENTRY_COLOUR = 0x00a0a0
+
 RAW_MACRO_FILL   = 0xdfe8f3
 GUIDE_MACRO_FILL = 0xe3efdc
 MACRO_FRAME      = 0x303030
@@ -239,7 +243,10 @@ def main():
             patterns.append((re.compile(pattern), picture.layer(colour), number))
     counts = [0] * len(GROUPS)
     macros = []
+    entry = None
     for name, master, x, y, orient in design["components"]:
+        if name == CLOCK_ENTRY and master in sizes:
+            entry = cell_box(x, y, orient, sizes[master], scale)
         if master not in sizes:
             raise SystemExit(f"layout_picture: no LEF size for {master} ({name})")
         if classes.get(master) == "BLOCK":
@@ -278,6 +285,17 @@ def main():
         box(strip_layer, *outline)
         text(strip_labels, f"stage {number}", (outline[0] + outline[2]) / 2, die[3] + 9.5, "center")
 
+    # Clock entry buffer
+    # Drawn over the cells with a ring of a few microns, since the cell itself
+    # is about one micron wide at this scale.
+    if entry is None:
+        raise SystemExit(f"layout_picture: no clock entry buffer {CLOCK_ENTRY} in the DEF")
+    entry_layer = picture.layer(ENTRY_COLOUR, ENTRY_COLOUR, width=2)
+    box(entry_layer, *entry)
+    centre_x, centre_y = (entry[0] + entry[2]) / 2, (entry[1] + entry[3]) / 2
+    ring = picture.layer(ENTRY_COLOUR, ENTRY_COLOUR, dither=1, width=3)
+    box(ring, centre_x - 4.0, centre_y - 4.0, centre_x + 4.0, centre_y + 4.0)
+
     # Pins
     pin_patterns = [(re.compile(pattern), picture.layer(colour), length)
                     for _, pattern, colour, length in PIN_GROUPS]
@@ -313,6 +331,7 @@ def main():
         text(pin_labels, "[0]", x, low, align)
     text(pin_labels, "pixel input, clock, reset, scan", spans["north"][0] - 3.0, die[3] + 3.0, "right")
     text(pin_labels, "Bayer output", spans["south"][0] - 3.0, die[1] - 3.0, "right")
+    text(picture.layer(ENTRY_COLOUR), "clock entry buffer (ringed)", spans["north"][1] + 3.0, die[3] + 3.0, "left")
 
     # Legend
     # Units in two rows of four columns, each as wide as its longest name,
