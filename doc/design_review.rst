@@ -353,3 +353,15 @@ below.
      - Medium
      - The scan enable tree is built again after the clock tree.
      - Sign-off's slew check
+   * - 17
+     - Hold repair on global routes stops with hundreds of endpoints short of
+       its 10 ps margin where the rows are packed, and the ECO, which keeps
+       7 ps on sign-off's extraction, cannot buffer the scan-in pins that
+       are left beside the phase-detect strips: on the routed layout the
+       legalizer puts a new buffer 34 to 61 um away, and its wire cost 30 ps
+       of setup in a trial. Hold at FF ended at +3.1 ps.
+     - Medium
+     - On global routes, each endpoint that repair leaves under the margin
+       and whose setup slack exceeds 60 ps gets one buffer before its pin
+       alone, at its own cell (405 buffers on the layout of commit 428b914).
+     - ECO stage hold at FF on sign-off's extraction; sign-off hold at FF

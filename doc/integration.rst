@@ -84,10 +84,10 @@ registers' mean arrival, as the four files give them, are listed below.
 =====  ======  ================================================================  =========  ==========  ==============
 Mode   Corner  Reference register                                                Late (ps)  Early (ps)  Mean (ps)
 =====  ======  ================================================================  =========  ==========  ==============
-func   SS      ``window_file.middle_guide[139]$_DFF_P_``                         374.226    324.809     349.517
-func   FF      ``line_memory.raw_bank[3].capture[207]$_DFF_P_``                  224.933    194.715     209.823
-shift  SS      ``window_file.middle_guide[139]$_DFF_P_``                         374.226    324.809     349.517
-shift  FF      ``line_memory.raw_bank[3].capture[207]$_DFF_P_``                  224.933    194.715     209.823
+func   SS      ``chroma_pass[3].correction.stage1_difference[6][8]$_DFF_P_``     381.663    325.897     353.780
+func   FF      ``output_port.delay[2].data[22]$_DFF_P_``                         238.032    205.204     221.618
+shift  SS      ``chroma_pass[3].correction.stage1_difference[6][8]$_DFF_P_``     381.663    325.897     353.780
+shift  FF      ``output_port.delay[2].data[22]$_DFF_P_``                         238.032    205.204     221.618
 =====  ======  ================================================================  =========  ==========  ==============
 
 2. Supply
@@ -126,16 +126,19 @@ their Liberty view and the specified 2 mW each.
 ===============================  ==========================================
 Figure                           Value
 ===============================  ==========================================
-Static drop, worst rail          0.58% (4.06 mV at 0.70 V, TT)
+Static drop, worst rail          0.54% (3.75 mV at 0.70 V, TT, VDD)
 Share allowed                    2%
-Power at the workload, TT        157.9 mW, of which the SRAMs 100.9 mW and
-                                 the clock 13.9 mW
+Power at the workload, TT        111.8 mW, of which the SRAMs 55.4 mW
+                                 (32.0 mW of it the specified 2 mW each)
+                                 and the clock tree and gates 14.0 mW
 ===============================  ==========================================
 
 3. Clock
 ========
 
 ``pix_clk`` enters on M5 at the middle of the north edge, at x = 172.812 um.
+Its pin drives one clock entry buffer (BUFx16f) fixed 1.6 um away, so the
+top sees a pin capacitance of one cell input and a few micrometres of wire.
 The block's tree reaches its registers at the mean arrival listed below, from
 the clock pin. The top must give the block's pin a clock that is early by
 that latency against its own registers, because the port budgets of section
@@ -145,15 +148,16 @@ nearest that mean, and the timing views include the latency in every arc.
 =======  ======================
 Corner   Mean arrival (ps)
 =======  ======================
-SS       349.5
-TT       259.5
-FF       209.8
+SS       353.8
+TT       269.2
+FF       221.6
 =======  ======================
 
-The registers' arrivals spread by 48.9 ps, and the clock slew at the
-registers is at most 54.0 ps at TT. The port registers stand within 18.0 ps
-of their mean arrival. At the clock tree stage the SRAM clock pins led the registers'
-mean by 22 to 70 ps at FF, which covers the macros' input hold.
+The registers' arrivals spread by 39.1 ps at SS, and the clock slew at the
+registers is at most 35.7 ps at TT. The port registers stand within 25.6 ps
+of their mean arrival at SS. Each SRAM is clocked through its own clock gate
+beside its clock pin, tapped so that the pin leads the registers' mean by
+45 ps at FF, which covers the macros' input hold.
 
 4. Port timing
 ==============
@@ -184,22 +188,23 @@ input, Bayer output, bus input, bus output, scan input, scan enable and scan
 output) must agree within 1 ps, and the worst slack of each mode and corner
 must agree with the sign-off run's within 1 ps. ``make signoff`` runs it
 after the whole sign-off run, against that run's report. On the layout of
-commit 7317d05 it passes with the figures below, in ps.
+commit 428b914 it passes with the figures below, in ps; the largest
+difference on any interface is 0.001 ps.
 
 =====  ======  =============  ==============  ============  =============  ========
 Mode   Corner  Setup project  Setup hand-off  Hold project  Hold hand-off  Sign-off
 =====  ======  =============  ==============  ============  =============  ========
-func   SS      8.795          8.795           7.264         7.264          equal
-func   FF      139.174        139.174         0.357         0.357          equal
-shift  SS      5675.701       5675.700        7.264         7.264          equal
-shift  FF      5783.772       5783.772        0.357         0.357          equal
+func   SS      10.656         10.656          19.399        19.399         equal
+func   FF      147.437        147.437         6.977         6.977          equal
+shift  SS      5658.066       5658.065        19.399        19.399         equal
+shift  FF      5800.165       5800.165        6.977         6.977          equal
 =====  ======  =============  ==============  ============  =============  ========
 
 Seen from the pins, with the clock latency of section 3 inside, the
 committed views ``views/launceston_SS.lib`` and ``views/launceston_FF.lib``
 give the figures below for the first bit of each group. They are read at
 zero input slew and at the least output load of each table, which is
-0.19 fF for ``out_data[0]``, 6.37 fF for ``pd_out[0]`` and 0.59 fF for
+0.08 fF for ``out_data[0]``, 7.04 fF for ``pd_out[0]`` and 0.46 fF for
 ``scan_out[0]``. Setup and hold are the larger of the rise and fall values.
 The late clock-to-output is the larger of the two edges, and the early one,
 which the views give in the arcs with an ``sdf_cond``, the smaller. A negative
@@ -208,12 +213,12 @@ setup time means that data may arrive after the clock edge at the pin.
 =====================  ==============================  ===============  ===============
 Pin                    Figure                          SS (ps)          FF (ps)
 =====================  ==============================  ===============  ===============
-``in_data[0]``         Setup, hold                     -122.38, 208.97  -102.97, 157.56
-``rst_n``              Setup, hold                     -112.61, 212.69  -98.77, 157.67
-``pd_in[0]``           Setup, hold                     -84.28, 181.60   -91.76, 151.50
-``out_data[0]``        Clock to output, late, early    452.31, 425.50   267.13, 253.80
-``pd_out[0]``          Clock to output, late, early    435.17, 417.19   280.23, 270.25
-``scan_out[0]``        Clock to output, late, early    495.05, 475.40   319.24, 306.34
+``in_data[0]``         Setup, hold                     -175.68, 265.04  -132.16, 183.88
+``rst_n``              Setup, hold                     -155.93, 246.33  -121.34, 176.17
+``pd_in[0]``           Setup, hold                     -149.57, 256.97  -105.03, 166.54
+``out_data[0]``        Clock to output, late, early    485.04, 459.23   288.91, 276.09
+``pd_out[0]``          Clock to output, late, early    579.82, 557.96   345.77, 332.73
+``scan_out[0]``        Clock to output, late, early    613.40, 588.37   367.99, 354.84
 =====================  ==============================  ===============  ===============
 
 The hold times at the pins follow from the block's clock latency. A top that
@@ -223,11 +228,13 @@ the block's internal hold of a few picoseconds.
 The clock-to-output arcs of the views are nominal, while their setup and hold
 arcs already include the block's 5% derates. The top must therefore derate
 the block's cell like any other cell. A cell delay derate leaves setup and
-hold arcs alone, so the block's derates are counted once on every path. The
-setup and hold arcs of ``in_data[0]`` span 74.7 to 86.6 ps at SS and 45.6 to
-51.1 ps at FF, against 22.9 to 28.0 ps and 9.1 to 12.1 ps for the setup and
-hold of its port register (``SDFHx1_ASAP7_75t_R``) at the least slew, which
-shows the derated spread of the clock and data paths inside them.
+hold arcs alone, so the block's derates are counted once on every path. In
+release 1.0.1 the setup and hold arcs of ``in_data[0]`` spanned 74.7 to
+86.6 ps at SS and 45.6 to 51.1 ps at FF over their tables, against 22.9 to
+28.0 ps and 9.1 to 12.1 ps for the setup and hold of its port register
+(``SDFHx1_ASAP7_75t_R``) at the least slew, which shows the derated spread
+of the clock and data paths inside them; the spans of the current views
+were not measured.
 
 ``make views-model`` checks the views against the block, and ``make
 signoff`` runs it. Each view stands as one cell in a wrapper with the
@@ -239,40 +246,29 @@ SPEF, within 5 ps. The functional views are held to the flat block with the
 project's functional constraints, and the shift views, on the scan ports, to
 the flat block with the shift constraints and ``scan_en`` free. A derate
 counted twice or left out would move these figures by more than 10 ps. On
-the layout of commit 7317d05 the check fails, with the figures below, in ps.
-The difference is the view's slack less the flat block's, so a negative
+the layout of commit 428b914 the check passes, with the figures below, in
+ps. The difference is the view's slack less the flat block's, so a negative
 difference means that the view is pessimistic.
 
 =============  =============  ========  ==========  ============  =======  ==========
 Interface      Setup SS flat  View      Difference  Hold FF flat  View     Difference
 =============  =============  ========  ==========  ============  =======  ==========
-Pixel input    108.354        112.840   4.486       15.797        11.055   -4.742
-Bayer output   154.910        149.134   -5.776      49.578        53.684   4.106
-Bus input      8.795          12.420    3.625       2.852         -1.638   -4.490
-Bus output     78.584         72.703    -5.881      62.113        66.023   3.910
-Scan input     5700.448       5704.781  4.333       21.867        17.248   -4.619
-Scan enable    4945.487       4947.576  2.089       75.387        72.983   -2.404
-Scan output    5675.701       5669.871  -5.830      59.716        63.696   3.980
+Pixel input    96.319         96.488    0.169       10.418        10.310   -0.108
+Bayer output   180.889        180.408   -0.481      58.023        57.790   -0.233
+Bus input      11.067         10.163    -0.904      8.299         8.767    0.468
+Bus output     55.991         55.567    -0.424      62.272        62.210   -0.062
+Scan input     5658.065       5658.104  0.039       14.787        14.702   -0.085
+Scan enable    5008.021       5005.479  -2.542      56.058        59.218   3.160
+Scan output    5685.824       5684.983  -0.841      58.064        57.977   -0.087
 =============  =============  ========  ==========  ============  =======  ==========
 
-With the clock pin driven by an ideal edge in the wrapper and in the flat
-block alike, every functional interface agrees within 0.7 ps, so the
-difference comes from the clock pin alone.
-``pix_clk`` drives 15.4 fF of wire straight into the root buffer of the tree,
-about 100 um away. In the flat block the top's driver sees that wire as a
-distributed load, while a Liberty view offers it as one pin capacitance of
-17.6 fF and takes the slew at the pin as a ramp into the wire. At SS the
-driver's delay is 8.3 ps shorter in the wrapper, and the view's clock arcs
-are 14.2 ps longer for the slew that it gets, so the views read the block's
-clock about 5.9 ps late. Outputs then lose setup and gain hold, and inputs
-gain setup and lose hold. The setup of the Bayer output, the bus output and
-the scan output exceeds the limit by up to 0.88 ps, and this comparison stays
-open. No writer setting removes it, since it needs a buffer at the clock pin,
-which is a layout change. The top must allow for it where it times the block
-through the views. With the specification's budgets the FF view gives the
-bus input a hold slack of -1.6 ps, where the flat block holds 2.9 ps, so the
-bus input hold at FF is to be taken from the flat block with the hand-off
-constraints.
+In release 1.0.1 the check failed: ``pix_clk`` drove 15.4 fF of wire,
+about 100 um, straight into the root buffer of the tree, which a Liberty
+view offers as one pin capacitance, and the views read the block's clock
+about 5.9 ps late (Bayer output -5.776 ps, bus output -5.881 ps, scan
+output -5.830 ps of setup). The clock entry buffer of section 3 removed
+that wire. Every functional interface now agrees within 0.9 ps; the largest
+difference, 3.2 ps, is the hold of the scan enable in the shift views.
 
 5. Pin order
 ============
@@ -343,19 +339,17 @@ The phase-detect bus is not reset and passes data through reset.
 8. Status
 =========
 
-The supply and clock figures above are those of the recorded sign-off run of
-``make signoff`` on a fresh clone of commit 7317d05, which ended in SIGNOFF
-PASS, and the pin figures those of the views committed in that commit, which
-sign-off's rebuilt check found equal to the ones that run built (run record
-Hold Closure and Clean-checkout Sign-off). The hand-off timing figures of
-section 4 are from the same layout (run record Timing of the Hand-off Views).
-Hold at FF is met with 0.4 ps to spare, inside the block with its own
-extraction. Flat timing across a top was not run here. A top that times the
-block flat should allow for a few picoseconds of hold more than the block
-alone reads, and take bus input hold at FF from the flat block rather than
-from the FF view (section 4).
+The supply, clock and hand-off timing figures above are those of the
+recorded sign-off run of ``make signoff`` on a fresh clone of commit 428b914,
+which ended in SIGNOFF PASS, and the pin figures those of the views
+committed in that commit, which sign-off's rebuilt check found equal to the
+ones that run built (run record Clean-checkout Sign-off of 1.1). Hold at FF
+is met with 7.0 ps to spare inside the block, which keeps the 4 to 6 ps by
+which a block's hold has read worse when timed flat inside a top on this
+kit. ``make top-hold`` times the hand-off netlist flat once inside a small
+top that drives ``pix_clk`` through a buffer tree of its own, and reports
+the block's worst internal hold there beside sign-off's.
 
 The figures that rest on the SRAM's typical view are estimates: every path
 through a macro, the power and the static drop. The DRC deck ran on 126 of
-the die's 630 windows. The views-model comparison of section 4 is open,
-because of the clock pin's wire.
+the die's 630 windows.

@@ -343,61 +343,88 @@ netlist are removed when each chain's last flop takes its output port.
 6. Clock tree
 =============
 
-The root is the ``pix_clk`` pin at the middle of the north edge. The tree
-builder is given the registers and clock gates as sinks, LVT buffers from
-BUFx4 to BUFx24, a root buffer of BUFx24 and a skew bound of 25 ps, so that
-the tree is not spent on data paths. Its first buffer stands in the centre
-column below the pin, and its first two branches run west and east along
-the middle channel to buffers beside the vertical channels. The nets of
-these three levels form the trunk, which takes a rule of twice the spacing
-on M5 to M7. A rule of twice the width as well is of no use on this kit,
-since its cuts would have to be as wide, and the router writes such wires as
-tapers. Clock wires are estimated on M5, and every clock net that reaches no
-register routes on M5 to M7.
+The clock enters at the ``pix_clk`` pin at the middle of the north edge. The
+floorplan places a clock entry buffer, a BUFx16f, fixed 1.6 um from the pin
+before global placement, so that the pin's own net is a few micrometres long
+and the timing views see a clock pin that drives one cell input. Before, no
+free site lay near the pin and the pin drove 15.4 fF of wire, about 100 um,
+straight into the root buffer. The tree is built from the port with the
+entry buffer set aside and put back after, since a tree built from the
+buffer's output got a root buffer on each side of it and 35 ps more latency.
+
+The tree builder is given the registers and clock gates as sinks, LVT
+buffers from BUFx4 to BUFx24, a root buffer of BUFx24 and a skew bound of
+25 ps, so that the tree is not spent on data paths. Its first buffer stands
+in the centre column below the pin, and its first two branches run west and
+east along the middle channel to buffers beside the vertical channels. The
+nets of the first four levels form the trunk, which takes a rule of twice
+the spacing on M5 to M7. A rule of twice the width as well is of no use on
+this kit, since its cuts would have to be as wide, and the router writes
+such wires as tapers. Clock wires are estimated on M5, and every clock net
+that reaches no register routes on M5 to M7.
 
 The SRAM clock pins are taken off the clock before the tree is built and
-hung on it afterwards. Each pin takes a BUFx4 beside it, fed from the
-ungated tree net within 30 um whose arrival lets the pin lead the mean
-register arrival by 45 ps at the fast corner. The buffer's delay is first
-taken as 30 ps, and the tap is chosen again once the delay is measured.
-The macros' input hold of 50 ps is then covered by the clock. Behind the
-tree the constraints are read again, so that the port budgets count from the
-mean arrival, and setup and hold are repaired with both corners and both
-modes loaded. The figures of the clock tree stage are listed below.
+hung on it afterwards. Each macro is clocked through its own clock gate,
+enabled by its bank's enable register (specification, section 7.3). That
+gate, an ICGx4, stands beside the macro's clock pin and is fed from the
+ungated tree net within 45 um whose arrival lets the pin lead the mean
+register arrival by 45 ps at the fast corner. The gate's delay is first
+taken as 30 ps, and the tap is chosen again once the delay is measured; it
+measured 30.2 to 32.5 ps. The macros' input hold of 50 ps is then covered by
+the clock. Behind the tree the scan chains are ordered by clock arrival and
+the scan enable tree is built again (section 5), the constraints are read
+again, so that the port budgets count from the mean arrival, and setup and
+hold are repaired with both corners and both modes loaded. The figures of
+the clock tree stage of the layout of commit 428b914 are listed below; the
+clock tree stage of commit 8b862a3 gave the same.
 
 ================================  =============================================
 Result                            Value
 ================================  =============================================
-Clock buffers                     1,069 in the tree, 16 SRAM taps
-Tree depth                        8 to 11 buffers
-Latency at SS, tree builder       347 to 369 ps, skew 21 ps
-SRAM clock lead over the mean     44 to 98 ps at FF, 64 to 157 ps at SS
-Worst setup slack, SS             +24.9 ps, with a margin of 10 ps aimed at
-Worst hold slack, FF and SS       +10.0 ps and +13.2 ps
-Hold buffers                      4,340, most on scan paths
+Clock buffers                     1,220 in the tree, the entry buffer and 16
+                                  SRAM clock gates
+Tree depth                        7 to 11 buffers, 945 leaf buffers
+Latency at SS, tree builder       335.6 to 351.7 ps, skew 16.1 ps, largest
+                                  slew at a register 42.4 ps
+Worst setup slack, SS             +7.0 ps, with a margin of 10 ps aimed at
+Worst hold slack, FF and SS       +0.8 ps and +8.5 ps
+Hold buffers                      1,189
 ================================  =============================================
 
+On the final layout the registers' clock arrives 340.8 to 379.9 ps after
+the pin at SS (mean 353.8 ps) and 208.2 to 241.5 ps at FF (mean 221.7 ps),
+each register's arrival taken midway between its early and late edge on
+extracted wires. In release 1.0.1 the tree had 8 to 11 levels and 347 to 369
+ps of latency at SS at the tree builder, with 1,069 buffers.
+
+The tree is not shorter because the sinks are spread over the whole die:
+the registers fill the centre column, the vertical channels and the middle
+channel, and the farthest stand about 170 um from the pin in x and 170 um in
+y. Two trials from the same placement, not adopted, show the trade. A
+slew target of 60 ps at the leaves gave 741 buffers and 313 to 338 ps of
+latency, but 73 ps of clock slew at the registers, over the specification's
+60 ps at TT. A skew bound of 40 ps gave 971 buffers, 298 to 329 ps and a
+skew of 31 ps, over the 25 ps bound that keeps the port registers within
+their 30 ps of the mean.
+
 After routing, the spread of clock arrival at the bus and port registers is
-measured on extracted wires at every corner, each register's arrival taken
-midway between its early and late edge. The figures of the final layout are
-listed below. Stages 1 and 3, the ``rst_n`` register and the pixel port
-registers stand within 19.7 ps of their own mean and within 24 ps of the mean
-of all registers, and all bus and port registers within a spread of 41 ps,
+measured on extracted wires at every corner. The figures of the final
+layout of commit 428b914, from the ECO stage's report, are listed below.
+Stages 1 and 3, the ``rst_n`` register and the pixel port registers stand
+within 20.4 ps of their own mean and within 25.6 ps of the mean of all
+registers, and all bus and port registers within a spread of 33.1 ps,
 against the specification's limits of 30 ps and 60 ps.
 
 =====================================  =========  ==========  ==========
 Set of registers                       Corner     Spread      From mean
 =====================================  =========  ==========  ==========
-Stages 1 and 3, pixel ports            SS         36.8 ps     19.4 ps
-Stages 1 and 3, pixel ports            FF         37.2 ps     19.7 ps
-All bus stages and ports, scan too     SS         41.0 ps     22.5 ps
-All bus stages and ports, scan too     FF         40.1 ps     22.4 ps
+Stages 1 and 3, pixel ports            SS         31.3 ps     20.4 ps
+Stages 1 and 3, pixel ports            FF         16.4 ps     9.9 ps
+All bus stages and ports, scan too     SS         33.1 ps     22.5 ps
+All bus stages and ports, scan too     FF         23.9 ps     15.0 ps
 =====================================  =========  ==========  ==========
 
-Routing widens the spread that the tree builder left: on placement
-estimates stages 1 and 3 stood within 8 ps of each other, and after routing
-stage 3 arrives 28 ps after stage 1 at SS. Shift mode has the same tree and
-the same figures.
+Shift mode has the same tree and the same figures.
 
 7. Placement
 ============
@@ -407,8 +434,10 @@ constraints, 5% OCV on cells and nets, 10% on the SRAM, 20 ps setup
 uncertainty, ideal clocks and the clock gates in place, and wire estimates
 that follow the kit's extraction rules. It places for timing, puts a buffer
 on every switching port, repairs slew, load and fanout, legalizes, and
-repairs setup. Hold is repaired once the clock tree stands. The results are
-listed below.
+repairs setup. Hold is repaired once the clock tree stands. The results
+below were made by the flow of release 1.0 (section 8 of that release names
+its commit) and were not measured again; at commit 428b914 placement ends
+at +7.8 ps of setup at SS.
 
 ================================  =============================================
 Result                            Value
@@ -470,78 +499,94 @@ The router's timer reads the slew at the far pins of long routed nets up to
 worst repair buffer of the previous layout, so without that margin neither
 stage saw the misses that sign-off found.
 
-The ECO stage then reads the extracted wires of the routed design, or
-sign-off's own extraction where that is newer. The port budgets count from
-the register nearest the mean clock arrival, which is chosen when the
-constraints are read. Read before the parasitics, as they were, that
-register differed from sign-off's, and on sign-off's own extraction the flow
-read +16.1 ps on ``pd_in[53]`` where sign-off read -4.6 ps. The routing and
-ECO stages therefore read the constraints again behind the extracted wires,
-as sign-off does, and the global route behind its estimates. With setup
-above 15 ps and hold above 3 ps the ECO passes the design on unchanged.
-Otherwise it works in rounds. A net on a path under the setup margin whose
-wire is over 60 um and over twice the span of its pins loses its wire and is
-routed again, slew is repaired, setup and hold are repaired only where they
-miss their margins, every net whose pins changed or moved loses its wire,
-and the touched nets are routed and extracted again. A hold margin of 5 ps
-put 2,276 hold buffers into the routed design, which the router could not
-finish without shorts, so hold keeps 3 ps. On the final layout two read-B
-nets from raw bank 0's capture row ran 201 and 186 um for a span of 77 um
-and missed setup by 105 ps. Rerouted and repaired in three rounds, the
-worst setup slack came to +7.8 ps, short of the 15 ps margin. The figures
-of each stage are listed below.
+Hold repair on global routes keeps 10 ps at both corners. It stops with
+hundreds of endpoints short of that margin, because the rows are packed
+where the fixes want their cells, and making room there costs setup. Each
+endpoint that it leaves under the margin and whose setup slack exceeds
+60 ps then gets one BUFx2 before its pin alone, placed at its own cell, so
+that no other load of the net sees the delay (``flow/hold_mend.tcl``). On the
+layout of commit 428b914 that took 405 buffers, none legalized more than
+3.0 um from its cell. On the previous layout, without them, the ECO ended
+at +3.1 ps of hold at FF. The same mend tried on the routed layout, after
+the ECO, failed: the legalizer skips sites under wires, put the buffers 34
+to 61 um from their pins, and setup at SS fell to -30.0 ps on the longer
+driver nets.
+
+The ECO stage then reads the extracted wires of the routed design. The port
+budgets count from the register nearest the mean clock arrival, which is
+chosen when the constraints are read, so the routing and ECO stages read
+the constraints again behind the extracted wires, as sign-off does, and
+the global route behind its estimates. With setup above 15 ps and hold
+above 6 ps the ECO passes the design on unchanged. Otherwise it works in
+rounds. A net on a path under the setup margin whose wire is over 60 um and
+over twice the span of its pins loses its wire and is routed again, slew is
+repaired, setup and hold are repaired only where they miss their margins,
+every net whose pins changed or moved loses its wire, and the touched nets
+are routed and extracted again. A last round repeats slew, setup and hold
+repair on sign-off's own extraction, which reads hold at FF up to 7.1 ps
+worse than the router's, with 7 ps of hold and 4 ps of setup in hand.
+
+``make detour-report`` lists the detoured nets of the detailed route, before
+the ECO, on every setup path within 30 ps of failing, by the same rule of
+60 um and twice the span, on the router's own extraction. On the layout of
+commit 428b914 it finds one among 352 such paths: ``net5810``, 135.9 um for
+a span of 61.9 um, on a path with +13.8 ps. The ECO routes it again in its
+first round. In release 1.0.1 two read-B nets of raw bank 0's capture row
+ran 201 and 186 um for a span of 77 um and took the detailed route to
+-105.2 ps. The figures of each stage of the layout of commit 428b914 are
+listed below.
 
 =====================  ========  ========  ========  ========  ========  =========
 Stage                  Setup SS  TNS SS    Hold FF   Hold SS   Overflow  Router DRC
 =====================  ========  ========  ========  ========  ========  =========
-Placement              +29.4     0                                0
-Clock tree             +7.3      0         -2.0      +5.9
-Global route           +0.9      0         +1.2      +7.6      0
-Detailed route         -105.2    -151.6    -4.5      +3.9                0
-ECO                    +7.8      0         +2.5      +3.4                0
+Placement              +7.8      0                                0
+Clock tree             +7.0      0         +0.8      +8.5
+Global route           -16.1     -84.1     +5.2      +23.4     0
+Detailed route         -9.7      -19.5     -4.9      +7.1                0
+ECO                    +10.5     0         +7.0      +19.4               0
 =====================  ========  ========  ========  ========  ========  =========
 
 Slacks are in ps. From the clock tree on they are timed in the functional
 and the shift mode, and shift meets setup by over 5.6 ns with the same hold
 as the functional mode. Placement and the clock tree time estimated wires,
-the global route its own routes, and the last two stages extracted wires.
-OpenSTA, which sign-off times with, reads +8.7 ps of setup at SS on the
-final layout with the flow's extraction, against the flow's +7.8 ps, and 2
-pins over the slew limit, the worst at 325.6 ps. The cells of the final
-layout are listed below.
+the global route its own routes, the detailed route the router's
+extraction and the ECO's last line sign-off's extraction. The ECO's rounds
+read +6.9, +13.0 and +13.8 ps of setup, and the last round +11.7 ps before
+and +10.5 ps after its repair. The cells of the final layout are listed
+below.
 
 ================================  =============================================
 Item                              Value
 ================================  =============================================
-Logic cells                       60,339, taps, fillers and macros left out
-Buffers                           11,613, of them 1,124 in the ``scan_en``
+Logic cells                       58,240, taps, fillers and macros left out
+Buffers                           10,313, of them 1,131 in the ``scan_en``
                                   tree
-Hold buffers added by the ECO     2,423 over three rounds
-SLVT share                        21.3% of logic cells
-Standard-cell area                9,339 um2
-Wire                              1.13 m after detailed routing
+Hold buffers                      3,847 in the final netlist
+                                  (``scripts/hold_buffers.py``): 1,645 on scan
+                                  paths, 2,094 functional, 13 at SRAM inputs,
+                                  95 on mixed endpoints
+SLVT share                        11.9% of logic cells
+Standard-cell area                9,110 um2
+Wire                              1.16 m after the ECO
 ================================  =============================================
 
 The worst path of each class on the final layout is listed below. Setup is
-timed at SS and hold at FF.
+timed at SS and hold at FF, on sign-off's extraction in the ECO stage.
 
 ======================================  ========  ========  ===================================
 Class                                   Setup     Hold      Worst setup endpoint
 ======================================  ========  ========  ===================================
-Phase-detect input to stage 1           +7.8 ps   +3.4 ps   ``west_stage``
-Register to output                      +39.5 ps  +30.8 ps  ``scan_out[5]``
-SRAM read to capture                    +186 ps   +96.8 ps  Raw bank 1 capture
-Register to SRAM input                  +27.6 ps  +21.4 ps  Raw bank 3 write data
-Clock gate enables                      +70.2 ps  +72.1 ps  Guide bank 1 capture gate
-Register to register                    +12.3 ps  +2.5 ps   Chroma lane product
+Input to register                       +12.1 ps  +8.5 ps   ``west_stage``
+Register to output                      +11.5 ps  +31.7 ps  ``pd_out[318]``
+SRAM read to capture                    +234.7 ps +96.4 ps  Raw bank 6 capture
+Register to SRAM input                  +45.9 ps  +22.2 ps  Raw bank 5 write data
+Clock gate enables                      +72.3 ps  +65.0 ps  Guide cross slot gate
+Register to register                    +10.5 ps  +7.0 ps   Line-buffer ``rows_a``
 ======================================  ========  ========  ===================================
 
-The figures were made by the flow at the commit named "Read the port
-budgets again on extracted wires, repair slew with a margin and close the
-ECO to a setup margin of 15 ps", with the RTL as of "Give the window register
-file a table of reachable read sites". A run at the fixed thread counts
-repeats them exactly. All timing in this section rests on the SRAM's
-typical view, derated by 10%, and is an estimate.
+The figures were made by the flow at commit 428b914. A run at the fixed
+thread counts repeats them exactly. All timing in this section rests on the
+SRAM's typical view, derated by 10%, and is an estimate.
 
 9. Flow
 =======
@@ -570,4 +615,6 @@ Target                     Result
                            must fail
 ``ir-estimate``            The grid analysis of section 4.1
 ``layout-image``           The picture of the routed block for the documents
+``detour-report``          Detoured nets of the detailed route on setup paths within
+                           30 ps of failing (section 8)
 =========================  ========================================================

@@ -312,3 +312,13 @@ give.
      - 0
      - 9,353.0
      - 44,021
+   * - Clean-checkout make signoff of release 1.1 (release_1_1)
+     - 428b914
+     - GDS, SIGNOFF PASS, 29 checks pass; views-model passes
+     - +10.7
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0
+     - 9,109.9
+     - 43,231
