@@ -32,10 +32,11 @@ commit of its documents, and the run record of its sign-off.
 |---|---|---|---|
 | 1.0 | 7317d05 | 9ddb277 | `runs/signoff_routed_5.rst` (`--release`: `SIGNOFF PASS launceston: 30 passed`) |
 | 1.0.1 | d609804 | d428ab1 | `runs/release_1_0_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`) |
-| 1.1 | 428b914 | @DOCS@ | `runs/release_1_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`; `--release`: `SIGNOFF PASS launceston: 30 passed`) |
+| 1.1 | 428b914 | 0d943e0 | `runs/release_1_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`; `--release`: `SIGNOFF PASS launceston: 30 passed`) |
 
-The figures in this README come from the clean-checkout run of commit
-428b914 recorded in `runs/release_1_1.rst`, unless a row names another run.
+The figures in this README come from commit 0d943e0's documents and the
+clean-checkout run of commit 428b914 recorded in `runs/release_1_1.rst`,
+unless a row names another run.
 Release 1.0.1 keeps the RTL, netlist and routed layout of 1.0; release 1.1
 changes the RTL once (the macros' clock gates, with the power report as its
 reason) and the layout.
