@@ -139,6 +139,27 @@ detour-report:
 	    $(call layout_run,scripts/detour_report.tcl,$(DETOUR_REPORT))
 	grep "^detour" $(DETOUR_REPORT)
 
+# Pins, route guides, wire and worst setup path of one net of the detailed
+# route, before the ECO (make net-report NET=name). It judges nothing.
+net-report:
+	@test -n "$(NET)" || { echo "net-report: give the net as NET=name"; exit 1; }
+	@test -f build/pnr/5_route.odb || { echo "net-report: build/pnr/5_route.odb is missing"; exit 1; }
+	$(layout_environment) $(late_environment) FLOW_DB_IN=build/pnr/5_route.odb \
+	    FLOW_ROUTED_SPEF=build/pnr/launceston.routed.spef NET='$(NET)' \
+	    $(call layout_run,scripts/net_report.tcl,build/pnr/reports/net_report.txt)
+	grep "^net_report\|slack" build/pnr/reports/net_report.txt
+
+# Port budgets and the pd_out arrivals of the final layout as the flow's own
+# sessions time them, at one corner (make port-timing PORT_CORNER=SS or FF).
+# It judges nothing.
+PORT_CORNER ?= SS
+port-timing:
+	@test -f $(FINAL_DB) || { echo "port-timing: $(FINAL_DB) is missing"; exit 1; }
+	$(layout_environment) FLOW_CORNER=$(PORT_CORNER) FLOW_DB_IN=$(FINAL_DB) \
+	    FLOW_ROUTED_SPEF=build/pnr/launceston.final.spef \
+	    $(call layout_run,scripts/port_timing.tcl,build/pnr/reports/port_timing_$(PORT_CORNER).txt)
+	grep "^port_timing: \\(setup\\|hold\\)" build/pnr/reports/port_timing_$(PORT_CORNER).txt
+
 check-flow:
 	status=0; $(MAKE) --no-print-directory -j $(THREADS) $(addprefix report-,$(REPORT_SESSIONS)) || status=$$?; \
 	tclsh scripts/check_flow.tcl signoff/pending "$(ROUTER_LOGS)" $(REPORT_DIR)/SS_func.log \
@@ -439,6 +460,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/signoff-function build/signoff-early \
 	    $(REPORT_DIR) $(BAD_REPORT_DIR) $(VIEWS_DIR)
 
-.PHONY: cases bench bench-random-start bench-faults synth-timing place layout check-floorplan equiv-placed equiv-final report-layout detour-report \
+.PHONY: cases bench bench-random-start bench-faults synth-timing place layout check-floorplan equiv-placed equiv-final report-layout detour-report net-report port-timing \
     check-flow check-flow-bad feed-points views check-function early signoff-whole \
     signoff ci clean
