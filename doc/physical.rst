@@ -531,10 +531,16 @@ the ECO, on every setup path within 30 ps of failing, by the same rule of
 60 um and twice the span, on the router's own extraction. On the layout of
 commit 428b914 it finds one among 352 such paths: ``net5810``, 135.9 um for
 a span of 61.9 um, on a path with +13.8 ps. The ECO routes it again in its
-first round. In release 1.0.1 two read-B nets of raw bank 0's capture row
-ran 201 and 186 um for a span of 77 um and took the detailed route to
--105.2 ps. The figures of each stage of the layout of commit 428b914 are
-listed below.
+first round. The net carries bit 67 of the raw banks' write data, whose
+registers stand in the central channel, across raw bank 4, where the macro
+leaves only M5 to M7 to signals; M6 over that bank runs 66 to 76% of its
+tracks used between y = 89 and 120 um, and the router left the guide for
+rows 20 um north (``runs/open_causes_1_1.rst``, ``make net-report``).
+Spreading the bus's crossing over the banks' height would lower that
+demand; it was not tried, since it changes the whole layout. In release
+1.0.1 two read-B nets of raw bank 0's capture row ran 201 and 186 um for a
+span of 77 um and took the detailed route to -105.2 ps. The figures of each
+stage of the layout of commit 428b914 are listed below.
 
 =====================  ========  ========  ========  ========  ========  =========
 Stage                  Setup SS  TNS SS    Hold FF   Hold SS   Overflow  Router DRC

@@ -322,3 +322,13 @@ give.
      - 0
      - 9,109.9
      - 43,231
+   * - Causes of open items of release 1.1, on rebuilds of its layout and of 1.0.1's (open_causes_1_1)
+     - fc35621
+     - GDS (rebuilt, equal to the release's); reports only
+     - +10.5 in the flow's own session, +10.7 at sign-off
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0
+     - 9,109.9
+     - 43,231

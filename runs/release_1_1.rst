@@ -188,5 +188,7 @@ ECO routes it again. The 405 buffers that the hold mend adds on global
 routes are buffers, not a removed cause: the cause, rows packed where hold
 repair wants its cells, stands. The clock-to-output of ``pd_out[0]`` in the
 SS view rose from 435.17 to 579.82 ps against release 1.0.1, with the
-output budget still met (+56.0 ps at sign-off); its cause was not looked
-into.
+output budget still met (bus output +56.0 ps of setup at SS, ``make
+views-timing``); its cause was not looked into in this run.
+``runs/open_causes_1_1.rst`` gives the causes of the detour and of the
+clock-to-output, from a rebuild of the same layout.

@@ -36,7 +36,8 @@ commit of its documents, and the run record of its sign-off.
 
 The figures in this README come from commit 0d943e0's documents and the
 clean-checkout run of commit 428b914 recorded in `runs/release_1_1.rst`,
-unless a row names another run.
+unless a row names another run; the causes in the open list come from
+`runs/open_causes_1_1.rst`, on a rebuild of the same layout.
 Release 1.0.1 keeps the RTL, netlist and routed layout of 1.0; release 1.1
 changes the RTL once (the macros' clock gates, with the power report as its
 reason) and the layout.
@@ -92,14 +93,30 @@ against the 150.0 mW target, with 9,109.9 um2 of cells (9,353 in 1.0.1).
 Open:
 - one net on a path within 30 ps of failing is still detoured after
   detailed routing (135.9 um over a span of 61.9 um; `make detour-report`),
-  and the ECO routes it again (`signoff/pending`);
+  and the ECO routes it again (`signoff/pending`). Cause: it carries a bit
+  of the raw banks' write data, whose registers stand in the central
+  channel, across raw bank 4, where only M5 to M7 are free and M6 is 66 to
+  76% used; a fix, spreading the bus's crossing over the banks' height,
+  changes the whole layout and was not tried (`runs/open_causes_1_1.rst`);
 - the hold margin comes partly from 405 buffers that the flow puts before
   the endpoints that hold repair leaves on global routes; the cause, rows
   packed where repair wants its cells, stands;
 - the clock network's power did not fall (13.97 mW against 13.89 mW); the
   tree is 7 to 11 levels deep because its sinks cover the whole die;
-- the clock-to-output of `pd_out` in the SS view rose by about 145 ps
-  against release 1.0.1, within its budget; not looked into;
+- the clock-to-output of `pd_out` in the SS view rose against release
+  1.0.1 (`pd_out[0]` by about 145 ps), within its budget. Cause: repair
+  sized 25 of the bus's last-stage registers up to drive 4 in 1.0.1
+  (`pd_out[0]` with its inverter and output buffer) and none past drive 2
+  in 1.1; the clock adds 18 ps
+  (`runs/open_causes_1_1.rst`);
+- the flow's own timing sessions read the output interfaces 31 to 46 ps
+  worse at SS than an OpenROAD session of the kind that agrees with
+  sign-off (bus output 10.5 against 56.0 ps of setup), because they count
+  the output budgets from another reference register, timed with early
+  delays; inputs agree within
+  0.4 ps. The flow thus repairs outputs against a harsher budget; the cause
+  in the tools was not pursued (`runs/open_causes_1_1.rst`, `make
+  port-timing`);
 - every SRAM figure rests on a typical-only view; the DRC deck runs on 126
   of 630 windows; the rtl check rests 771 compare points on random cycles;
 - `LANES` = 2 is not implemented;
