@@ -365,3 +365,76 @@ below.
        and whose setup slack exceeds 60 ps gets one buffer before its pin
        alone, at its own cell (405 buffers on the layout of commit 428b914).
      - ECO stage hold at FF on sign-off's extraction; sign-off hold at FF
+
+7. Changes for release 1.2
+==========================
+
+Release 1.2 adds register WHITE and clips every output pixel at it, as a
+functional ECO on the routed database of release 1.1. The change was read
+against the requirements before work on it began. The cases found and their
+settlement are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 18
+     - Stitching the new flops into the chains nearest to them puts 20 flops
+       into one or two strips, so a chain holds 800 flops against 790. The
+       locked scan shift bench and the chain checks require the chains to
+       agree within one flop.
+     - High
+     - The new flops are stitched in and the chains' boundaries are moved,
+       so that the 16 chains stay within one flop of each other (12,665
+       flops give nine chains of 792 and seven of 791). Only the scan nets
+       that change are routed again.
+     - Chain check and scan shift simulation on the ECO layout and netlist
+       (``make eco-checks``)
+   * - 19
+     - One new run for each of the five groups of white-level cases takes
+       the bench to 16 runs, past the twelve that sign-off's bench takes, and
+       a full-width frame takes a run past the generator's edge budget.
+     - High
+     - One run, ``test=white_level``, holds every case in six frames of 16
+       to 24 groups, 3,559 edges against its own budget of 6,000. With WHITE
+       at its default the patched model writes the eleven locked pairs byte
+       for byte.
+     - Sign-off's design and bench checks on the ECO configuration (``make
+       check-function-eco``); ``make eco-cases-check`` and ``make
+       eco-cases-bad``
+   * - 20
+     - Committing the GDS, the netlist or the SPEF of release 1.2 breaks the
+       requirements, and the committed SPEF fails the ``rebuilt`` check,
+       because its header carries the date of extraction.
+     - Medium
+     - Release 1.2 commits the same set of views as release 1.1: the LEF,
+       the Liberty views at SS and FF in both modes, and the pin order.
+       ``make eco-views`` builds the rest, as ``make views`` does for
+       release 1.1.
+     - Sign-off's ``rebuilt`` check in both configurations
+   * - 21
+     - A start cell that repair resizes to a larger cell that does not fit in
+       its place is moved by the legalizer, and the ``[frozen]`` placement
+       check fails.
+     - Medium
+     - A cell is resized only in place. Where the larger cell does not fit, a
+       buffer is added instead. A start cell that must move anyway is listed
+       under ``except`` with its reason and counted under a goal on
+       ``cells_moved``.
+     - Sign-off's ``frozen`` check
+   * - 22
+     - A bound on the nets routed again that is derived from synthesis
+       counts only the nets whose pins change. It misses the neighbouring
+       nets and the clock trunks that the router also moves, so a goal set
+       from it fails, and hold and skew timed before the final route miss
+       the moved trunks.
+     - Medium
+     - The bound is the measured figure of a trial ECO with a stated margin,
+       and hold and skew are timed again after the final route.
+     - Figures of sign-off's ``frozen`` check; skew check on the ECO layout
+       (``check-skew`` in ``make eco-checks``)

@@ -12,7 +12,7 @@ Launceston-RMS Integration Notes
 ``launceston`` is a hardened ASAP7 block of 345.06 by 172.53 um with sixteen
 SRAM macros, placed once on the die. Its signals and its clock route on M1 to
 M7, and its supply pins are M7 straps. M8 and M9 over the block are free for
-the top's grid and the top's own wiring. The block is signed off (section 8).
+the top's grid and the top's own wiring. The block is signed off (section 9).
 
 The hand-off views are written by ``make views`` into ``build/views`` from the
 final database of the routed layout after the ECO. The abstract, the four
@@ -336,7 +336,34 @@ entry and recovery as the Launceston-RMS Interface, section 6, gives. Input is
 accepted again from the second edge after ``rst_n`` is first sampled high.
 The phase-detect bus is not reset and passes data through reset.
 
-8. Status
+8. White level
+==============
+
+From release 1.2 the block clips every output pixel at a programmable white
+level. Near saturated highlights the chroma pass can form a red or blue output
+above the code at which the sensor's raw pixels saturate, and the clip keeps
+such codes from the image pipeline after the CSI-2 packer. The level is
+register WHITE, written by a configuration packet like the other registers
+(Launceston-RMS Interface, section 5). What the top sees of it is listed below.
+
+=============================  ================================================
+Item                           Value
+=============================  ================================================
+Address and field              0x06, bits 9:0, with bits 31:10 ignored
+Default, also after reset      1023, which changes no output
+Takes effect                   At the next accepted frame start, for the whole
+                               frame and its flush
+Ports, pin order, latency      Unchanged, four row times plus 28 cycles
+=============================  ================================================
+
+The value to write is the code at which the sensor's raw pixels saturate.
+Reset loads 1023, so the configuration that the sensor sends after a reset of
+the block must write WHITE again with the other registers that it sets. The
+same packets serve both releases. Release 1.1 has no register at 0x06 and
+writes nothing there, so its output is the unclipped output, which release 1.2
+gives at WHITE = 1023.
+
+9. Status
 =========
 
 The supply, clock and hand-off timing figures above are those of the

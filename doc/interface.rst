@@ -99,7 +99,8 @@ marks every output beat, ``out_sol`` = 1 marks group 0 of every output row, and
 ``out_sof`` = 1 marks group 0 of output row 0. At every edge without an output
 beat, ``out_valid``, ``out_sof`` and ``out_sol`` are 0, and ``out_data`` is not
 defined. Output rows 0 to H-1 leave in order, N beats each, back to back within
-a row. The output stream carries pixel beats only.
+a row. The output stream carries pixel beats only. From release 1.2 no output
+pixel exceeds the active WHITE (section 5).
 
 The latency from a raw pixel to the output pixel at the same position is
 t(y+4) - t(y) + 28 edges for every pixel, four row times plus 28 cycles.
@@ -154,6 +155,8 @@ Address  Name        Field             Default                   Stored value
                      0 to 7
 0x05     SIM_HI      31:0, entries     0x00112234                as written
                      8 to 15
+0x06     WHITE       9:0, white        1023                      as written (release 1.2)
+                     level
 =======  ==========  ================  ========================  =============================
 
 Bits outside a field are ignored. Entry i of the similarity table is bits
@@ -161,6 +164,13 @@ Bits outside a field are ignored. Entry i of the similarity table is bits
 15. The defaults give the table 15, 14, 13, 12, 10, 8, 6, 5, 4, 3, 2, 2, 1, 1, 0,
 0. The CFA origin is defined in the Launceston-RMS Functional Specification,
 section 2, and the use of the table in section 5.3.
+
+WHITE is present from release 1.2. It is the white level at which every output
+pixel is clipped, in every chroma mode, after the clamp to 10 bits
+(Launceston-RMS Functional Specification, section 5.4). A write of 0xFFFFFD55,
+for example, stores 341. The default of 1023 changes no output. In release 1.1
+address 0x06 is unknown, so a payload to it writes nothing, and the outputs
+equal those of release 1.2 at the default.
 
 6. Reset
 ========
@@ -222,6 +232,15 @@ Beats after the K payloads                 Handled as beats outside rows. Pixel 
 Header beat inside row slots               Not decoded. It is pixel data of its group.
 Frame start after a payload                The payload sampled at the edge before is in the
                                            shadow registers and is loaded by that frame start.
+Frame start that the guard drops after a   Loads nothing. The frame or flush in progress keeps
+write                                      its active values, and the write waits in the shadow
+                                           registers for the next accepted frame start.
+Write to WHITE while an output row is      The row keeps the active WHITE. Every output beat
+presented                                  of a row leaves before the next row start can be
+                                           accepted, so the active value never changes under
+                                           an output row.
+Frames back to back with different WHITE   Each frame and its flush are clipped at the value
+                                           that its own frame start loaded.
 =========================================  ====================================================
 
 7.2 Frames and rows
@@ -263,8 +282,10 @@ Period P above 65,535 edges                P saturates at 65,535.
 ---------
 
 The outcome of a reset in each phase of the stream is given below. In every
-phase the register defaults are loaded and the engine is left idle, and input
-from edge m+2 on is handled as after the first reset.
+phase the register defaults are loaded (from release 1.2 with WHITE = 1023)
+and the engine is left idle. Input from edge m+2 on is handled as after the
+first reset. A frame after a reset is therefore clipped at 1023 unless a packet
+writes WHITE before its frame start.
 
 =========================================  ====================================================
 Phase at edge k                            Outcome

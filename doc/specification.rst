@@ -22,6 +22,8 @@ output. Where the Bayer colour is red or blue and differs from the raw colour,
 the output is the guide plus a similarity-weighted mean of colour minus guide
 over up to eight samples of that colour in a 5x5 window. Both passes read a line
 buffer of sixteen SRAM macros through a window register file of standard cells.
+From release 1.2 every output pixel is then clipped at a programmable white
+level (section 5.4).
 
 A 320-bit phase-detect bus crosses the block from west to east through three
 register stages with no logic. It is not reset and keeps passing data during
@@ -58,7 +60,8 @@ Unit                      Function
 ``guide_lane``            Green estimate of one lane
 ``window_register_file``  Three group slots, two write and 32 read ports
 ``chroma_lane``           Similarity weights, weighted mean, rounding, clamp
-``output_stage``          Bayer stream, flush of the last rows, port registers
+``output_stage``          Bayer stream, flush of the last rows, white-level
+                          clip (release 1.2), port registers
 ``phase_detect_pipe``     Three register stages of the through bus
 ``sram_256x256``          Wrapper of the SRAM macro
 ``clock_gate``            Wrapper of the integrated clock gate
@@ -216,7 +219,8 @@ guide                 0 to 4,092         12 bits
 At every site the chroma pass takes the mode of its colour phase (section 2).
 In pass mode the output is raw(y, x). In green mode the output is
 (guide(y, x) + 2) >> 2. In weighted mode the output is formed from the samples
-of section 5.2 with the weights of section 5.3.
+of section 5.2 with the weights of section 5.3. From release 1.2 the value of
+every mode is then clipped at the white level of section 5.4.
 
 5.2 Sample sets
 ---------------
@@ -290,6 +294,30 @@ guide_c * 2^15        0 to 134,086,656                 27 bits
 acc                   -134,217,536 to 268,435,264      29 bits signed
 acc >> 17             -1,024 to 2,047                  12 bits signed
 ====================  ===============================  ==================
+
+5.4 White-level clip
+--------------------
+
+The raw samples of the window do not bound the guide plus the weighted mean of
+colour minus guide. Near saturated highlights a red or blue output can
+therefore exceed the code at which the sensor's raw pixels saturate, and the
+image pipeline after the CSI-2 packer would take such a code as valid colour.
+From release 1.2 every output pixel is clipped at the white level held in
+register WHITE (Launceston-RMS Interface, section 5).
+
+* out = min(v, W), where v is the value of section 5.1 after the clamp to 10
+  bits and W is the active WHITE of the frame, 0 to 1,023.
+
+The clip applies in pass, green and weighted mode alike. A pass-mode output is
+therefore min(raw(y, x), W), and W = 0 gives 0 at every site. The default
+W = 1,023 changes no value, and the output then equals that of release 1.1 bit
+for bit and edge for edge. The clip adds no cycle, and L stays 28. Release 1.1
+has no WHITE register, and its output is v.
+
+A frame and its flush are clipped at the active WHITE that its accepted frame
+start loaded (section 6.3). Every output beat of a row is presented before the
+next row start can be accepted (section 6.7), and an output row meets only one
+value of WHITE.
 
 6. Stream and row engine
 ========================
@@ -589,6 +617,10 @@ fixed with it. The core is 343.98 by 171.99 um and the die 345.06 by
 utilization in the Launceston-RMS Physical Design, section 1.1. After the
 freeze an RTL change needs a reason from a report, a review or a failing test.
 
+Release 1.2 leaves the files under ``rtl/`` as frozen. Its white-level clip
+(section 5.4) is a functional ECO: an RTL patch that make applies to a copy of
+them, built on the routed database of release 1.1.
+
 12. Verification
 ================
 
@@ -617,7 +649,19 @@ Run                Edges   Content
 ``reset_flush``    10,864  Reset in the flush, vertical blanking and packets
 ``reset_release``  5,728   Input at the edges around the release
 ``reset_start``    1,252   Minimum reset from the first edge
+``white_level``    3,559   White-level clip in every mode, its shadow and
+                           active copies and its reset (release 1.2)
 =================  ======  =====================================================
+
+The first eleven runs are those of release 1.1, and their pairs of files are
+locked. ``white_level`` is added by release 1.2 and needs its RTL. Its pair is
+written by the model with the ECO's model patch applied (``make eco-cases``),
+and the first line of each of its two files says so. With WHITE at its default
+the patched model writes the eleven locked pairs byte for byte. ``make
+eco-cases-check`` has the patched model write all twelve pairs and compares
+them with the committed ones. ``make eco-cases-bad`` requires that comparison
+to fail for a patched model whose WHITE default is 1,022, and the generator to
+stop on the checks of section 12.3 for one that leaves out the clip.
 
 12.1 Reset cases
 ----------------
@@ -690,5 +734,44 @@ that differs from seed to seed. ``reset_start`` is the case written for this
 mode, with a reset of exactly RESET_MIN samples from the first edge. A failed
 run in this mode fails the runner.
 
-On the frozen RTL every run passes in both simulators, and the random-start
-mode passes all 187 runs (11 cases from 17 starts).
+On the frozen RTL of release 1.1 every run passes in both simulators, and the
+random-start mode passes all 187 runs (11 cases from 17 starts).
+
+12.3 White-level cases
+----------------------
+
+``white_level`` sends six frames of 8 rows and 16 to 24 groups, with
+blanking of HB_MIN to HB_MIN + 7, in 3,559 edges against the generator's edge
+budget of 6,000 for this run. Besides the events of the stream, the generator
+checks every outcome below on the model's output. It requires the output rows
+that show an outcome to be presented whole and to differ from the rows that a
+named wrong value of WHITE would give, so a case that could not see the fault
+stops the generator. The cases are listed below.
+
+=====  ============================================  ===================================
+Frame  Case                                          Outcome checked
+=====  ============================================  ===================================
+1      Random scene, N = 24, CFA 1, random           113 pass, 67 green and 86 weighted
+       similarity table, WHITE 665 written by the    outputs clipped, against a
+       payload at the edge before the frame start    brightest output of 1,023
+1      WHITE 0 written between rows 3 and 4          Frame and flush clipped at 665,
+                                                     not 0
+2      Start back to back with frame 1, at           Every output 0, not 1,023
+       t(H+3) + N + 32
+2      In the flush, WHITE written as 0xFFFFFD55,    Frame start dropped, output rows
+       then writes to 0x0E and 0x86, then a frame    5 to 7 stay 0, not 341
+       start on the edge of virtual row 9
+3      WHITE from the write of 0xFFFFFD55            Clipped at 341, not 0 or 1,023
+3      Writes of 100 and 1,023 between rows 4 and    Frame start dropped, output rows
+       5, then a frame start one edge before the     1 to 7 stay at 341, not 1,023
+       guard passes
+4      Start back to back with frame 3               Clipped at 1,023, the last write,
+                                                     not 100
+5      WHITE 200, then 500 written between rows 2    Output row 0 clipped at 200, not
+       and 3, then a reset at beat 7 of row 5        500, then the frame cut
+6      After the release, WIDTH and HEIGHT written   WHITE 1,023, CFA 0 and the
+       alone                                         default table, not 200 or 500
+=====  ============================================  ===================================
+
+The generator prints the clipped counts of frame 1. A case added later for a
+mutant that the bench lets survive goes into the same run.
