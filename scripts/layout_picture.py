@@ -36,6 +36,9 @@ SKIPPED_MASTERS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 CLOCK_ENTRY  = "clock_entry"
 ENTRY_COLOUR = 0x00a0a0
 
+# Cells that --mark names, such as those of an ECO
+MARK_COLOUR = 0x00c000
+
 RAW_MACRO_FILL   = 0xdfe8f3
 GUIDE_MACRO_FILL = 0xe3efdc
 MACRO_FRAME      = 0x303030
@@ -216,7 +219,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mark", help="file of instance names drawn ringed, one a line")
+    parser.add_argument("--mark-label", default="ECO cells (ringed)")
     arguments = parser.parse_args()
+    marked_names = set()
+    if arguments.mark:
+        with open(arguments.mark) as listing:
+            marked_names = {line.strip() for line in listing if line.strip()}
+        if not marked_names:
+            raise SystemExit(f"layout_picture: {arguments.mark} names no cell")
 
     sizes, classes = read_lef_sizes(arguments.lef)
     design = read_def(arguments.def_file)
@@ -244,9 +255,12 @@ def main():
     counts = [0] * len(GROUPS)
     macros = []
     entry = None
+    marked = []
     for name, master, x, y, orient in design["components"]:
         if name == CLOCK_ENTRY and master in sizes:
             entry = cell_box(x, y, orient, sizes[master], scale)
+        if name.replace("\\", "") in marked_names and master in sizes:
+            marked.append(cell_box(x, y, orient, sizes[master], scale))
         if master not in sizes:
             raise SystemExit(f"layout_picture: no LEF size for {master} ({name})")
         if classes.get(master) == "BLOCK":
@@ -296,6 +310,17 @@ def main():
     ring = picture.layer(ENTRY_COLOUR, ENTRY_COLOUR, dither=1, width=3)
     box(ring, centre_x - 4.0, centre_y - 4.0, centre_x + 4.0, centre_y + 4.0)
 
+    # Marked cells
+    # Each is drawn ringed like the clock entry buffer, in a colour of its own.
+    if marked_names and len(marked) != len(marked_names):
+        raise SystemExit(f"layout_picture: {len(marked)} of {len(marked_names)} marked cells are in the DEF")
+    mark_layer = picture.layer(MARK_COLOUR, MARK_COLOUR, width=2)
+    mark_ring = picture.layer(MARK_COLOUR, MARK_COLOUR, dither=1, width=1)
+    for outline in marked:
+        box(mark_layer, *outline)
+        centre_x, centre_y = (outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2
+        box(mark_ring, centre_x - 1.5, centre_y - 1.5, centre_x + 1.5, centre_y + 1.5)
+
     # Pins
     pin_patterns = [(re.compile(pattern), picture.layer(colour), length)
                     for _, pattern, colour, length in PIN_GROUPS]
@@ -332,6 +357,9 @@ def main():
     text(pin_labels, "pixel input, clock, reset, scan", spans["north"][0] - 3.0, die[3] + 3.0, "right")
     text(pin_labels, "Bayer output", spans["south"][0] - 3.0, die[1] - 3.0, "right")
     text(picture.layer(ENTRY_COLOUR), "clock entry buffer (ringed)", spans["north"][1] + 3.0, die[3] + 3.0, "left")
+    if marked:
+        text(picture.layer(MARK_COLOUR), f"{len(marked)} {arguments.mark_label}", spans["south"][1] + 3.0,
+             die[1] - 3.0, "left")
 
     # Legend
     # Units in two rows of four columns, each as wide as its longest name,
