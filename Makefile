@@ -60,9 +60,12 @@ cases:
 bench:
 	tb/run_bench.sh
 
-# Every run again from random register and SRAM states, seeds 1 to 16 and all ones
+# Every run again from random register and SRAM states, seeds 1 to 16 and all
+# ones, on release 1.1's RTL and on the patched RTL of release 1.2
 bench-random-start:
-	tb/run_bench.sh random-start
+	status=0; tb/run_bench.sh random-start || status=1; \
+	$(MAKE) --no-print-directory eco-bench-random-start || status=1; \
+	exit $$status
 
 # Broken cases that the testbench must fail
 bench-faults:
@@ -435,12 +438,16 @@ run_steps = passed=0; failed=0; \
 
 # Proofs that stand beside the testbench
 -include tests/formal/formal.mk
+
+# Release 1.2: the white-level ECO on the routed database of 1.1
+-include eco/eco.mk
+
 PROJECT_CHECKS := $(OWN_CHECKS)
 
 # Everything from the RTL to the GDS, the ECO included, then the whole
 # sign-off run and the project's own checks. Outside CI.
 SIGNOFF_STEPS := synth layout views signoff-whole views-timing views-model top-hold check-floorplan check-flow equiv-final \
-    bench-random-start class-paths $(PROJECT_CHECKS)
+    bench-random-start class-paths $(PROJECT_CHECKS) $(ECO_SIGNOFF_STEPS)
 
 # The hand-off views are held to the whole run's own report.
 signoff: export VIEWS_SIGNOFF_REPORT = build/signoff/launceston/report.json
@@ -450,7 +457,7 @@ signoff:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := check-function bench-random-start synth layout check-flow check-flow-bad equiv-final early \
+CI_STEPS := check-function check-function-eco eco-cases-check bench-random-start synth layout check-flow check-flow-bad equiv-final early \
     check-floorplan $(PROJECT_CHECKS)
 
 ci:
@@ -458,7 +465,7 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/signoff-function build/signoff-early \
-	    $(REPORT_DIR) $(BAD_REPORT_DIR) $(VIEWS_DIR)
+	    $(REPORT_DIR) $(BAD_REPORT_DIR) $(VIEWS_DIR) $(ECO_DIR) build/signoff-function-eco
 
 .PHONY: cases bench bench-random-start bench-faults synth-timing place layout check-floorplan equiv-placed equiv-final report-layout detour-report net-report port-timing \
     check-flow check-flow-bad feed-points views check-function early signoff-whole \
