@@ -422,10 +422,10 @@ settlement are listed below.
        its place is moved by the legalizer, and the ``[frozen]`` placement
        check fails.
      - Medium
-     - A cell is resized only in place. Where the larger cell does not fit, a
-       buffer is added instead. A start cell that must move anyway is listed
-       under ``except`` with its reason and counted under a goal on
-       ``cells_moved``.
+     - Repair keeps every start cell at its master and place, and may only
+       size new cells and add buffers. A start cell that had to move anyway
+       would be listed under ``except`` with its reason. Goals bound
+       ``cells_moved`` and ``cells_resized`` at 0.
      - Sign-off's ``frozen`` check
    * - 22
      - A bound on the nets routed again that is derived from synthesis

@@ -624,3 +624,93 @@ Target                     Result
 ``detour-report``          Detoured nets of the detailed route on setup paths within
                            30 ps of failing (section 8)
 =========================  ========================================================
+
+10. ECO of release 1.2
+======================
+
+Release 1.2 adds register WHITE and the white-level clip as a functional ECO
+on the routed database of release 1.1, which make still builds unchanged.
+The RTL change is ``eco/rtl.patch``, which make applies to a copy of the RTL
+that synthesis then maps like the release. ``eco/cones.py`` takes the fan-in
+cones of the registers that ``eco/registers.txt`` names (the ten shadow and
+ten active WHITE bits, and the 40 data bits of the second output delay
+stage) from that netlist, and the layout steps below copy them into the
+routed database. Register names match between the netlists, gate and net
+names do not, so the new gates and nets are named ``eco_cell_*`` and
+``eco_net_*``. Equivalence of the final netlist with the patched RTL proves
+that no other register changed.
+
+10.1 Edits
+----------
+
+The edits step (``eco/eco_edits.tcl``) reads release 1.1's final database
+and its extraction, and makes the changes below in order.
+
+=============================  =================================================
+Step                           Change
+=============================  =================================================
+Cones                          The 175 logic cells and 20 flops are created, the
+                               flops as scan flops of the same drive. The new
+                               logic takes the SLVT flavour of its master.
+Changed registers              The 40 delay-stage registers take their new data
+                               cones, and the inverters that drove their data pins
+                               alone are removed.
+First places                   Each new cell stands at the centre of its loads.
+                               A shadow register stands at the registers that
+                               its data cone reads, and its cone follows it.
+Taps                           A released net whose new loads stand over 20 um
+                               from its driver gets a buffer at the driver, which
+                               takes them all.
+Clock                          A new register takes a leaf of the ungated tree
+                               within 30 um, five at most on each leaf: the one
+                               with the earliest arrival where the register
+                               launches into the clipped stage, else the nearest.
+Legalizing                     Start cells are locked. New cells in the centre
+                               column join the group of the second bus stage's
+                               strip, whose free sites are the only ones there.
+Scan                           Each new flop joins the chain of its nearest scan
+                               flop where it lengthens the chain least. The
+                               chains' boundaries then move by the fewest flops
+                               across strip edges that leave them within one
+                               flop, and the repeaters left without a load go.
+Route                          Every net whose pins changed loses its wires and
+                               is routed again.
+=============================  =================================================
+
+The centre column's rows are full next to the output stage, and a first
+trial without the strip group left the clip's cells up to 90 um from their
+registers, at -1,384 ps of setup. The shadow registers first stood at the
+output stage, whose write path from the packet decoder then missed by
+31 ps, and stand at the decoder since.
+
+10.2 Repair and fill
+--------------------
+
+The repair step (``eco/eco_repair.tcl``) keeps every start cell at its
+master and place: the start cells are locked and kept out of repair, which
+may only size new cells and add buffers. A hold endpoint that repair cannot
+buffer, because the pin belongs to a start cell, gets one buffer before the
+pin, as in release 1.1's flow. A round on the router's extraction is
+followed by a round on sign-off's extraction, whose hold repair keeps 30 ps
+of setup slack, because the router again moves the neighbours of every net
+that it touches. Fill is then placed again and the GDS written. The
+figures of the run are in the run record of release 1.2.
+
+10.3 Targets
+------------
+
+Each make target of the ECO writes under ``build/eco``, and the release's
+own checks run on the ECO's layout through the targets below.
+
+=========================  ========================================================
+Target                     Result
+=========================  ========================================================
+``eco-synth``              The patched RTL synthesized, the ECO's ``files.synth``
+``eco-cones``              The cones to copy, as Tcl lists
+``eco-edits``              The edits, routed, as ``6_1_eco_edits.odb``
+``eco-layout``             Repair, fill, the final layout, netlist and GDS
+``eco-views``              The hand-off views of release 1.2
+``eco-equiv``              Equivalence of the final netlist with the patched RTL
+``eco-checks``             The release's own layout and netlist checks
+``eco-layout-image``       The picture with the ECO's cells ringed
+=========================  ========================================================

@@ -71,13 +71,20 @@ proc cone_net {key} {
 # ------------------------------------------------------------------------------
 # A new register becomes the scan twin of its synthesized flop, as the scan
 # stage makes every flop.
+# The database keeps the brackets of a register's name escaped, as the
+# released registers' names show, so that DEF and Verilog readers take them
+# as part of the name.
+proc database_name {name} {
+    return [regsub -all {([][])} $name {\\\1}]
+}
+
 set new_nets [dict create]
 set new_cells {}
 set new_flops {}
 foreach entry $eco_new_flops {
     lassign $entry name master data output group
     regsub {^DFFHQNx(\d)_} $master {SDFHx\1_} twin
-    set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $twin] [database_name $name]]
     [$inst findITerm D] connect [cone_net $data]
     [$inst findITerm QN] connect [cone_net $output]
     lappend new_cells $inst
