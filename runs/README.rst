@@ -332,3 +332,23 @@ give.
      - 0
      - 9,109.9
      - 43,231
+   * - White-level ECO of release 1.2 in a working build, seventh trial (release_1_2)
+     - 1b9df17
+     - ECO GDS; whole sign-off failed parasitics and hold, names with unescaped brackets
+     - +8.2 in the flow's own session
+     - 0
+     - -12.9 at FF by sign-off
+     - 0
+     - 0
+     - 9,152.4
+     - 43,343
+   * - White-level ECO of release 1.2 in a working build (release_1_2)
+     - 9818f29
+     - ECO GDS, SIGNOFF PASS launceston_eco, 30 checks pass; own checks pass
+     - +8.3
+     - 0
+     - +6.4 at FF
+     - 0
+     - 0
+     - 9,152.4
+     - 43,343

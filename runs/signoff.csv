@@ -18,3 +18,22 @@ launceston,setup_slack_ns,0.010656
 launceston,synth_cells,43231
 launceston,timed_endpoints,58772
 launceston,wire_length_um,1.15846e+06
+launceston_eco,bench_cycles,25860
+launceston_eco,bench_lanes,4
+launceston_eco,bench_latency_cycles,8668
+launceston_eco,bench_row_cycles,2160
+launceston_eco,cell_area_um2,9152.45
+launceston_eco,core_area_um2,59161.1
+launceston_eco,die_area_um2,59533.2
+launceston_eco,die_aspect_ratio,2
+launceston_eco,excepted_endpoints,0
+launceston_eco,exceptions,2
+launceston_eco,hold_slack_ns,0.006392
+launceston_eco,latency_beyond_four_rows,28
+launceston_eco,period_ns,0.6666
+launceston_eco,power_mw,112.137
+launceston_eco,row_cycles_times_lanes,8640
+launceston_eco,setup_slack_ns,0.008253
+launceston_eco,synth_cells,43343
+launceston_eco,timed_endpoints,58852
+launceston_eco,wire_length_um,1.16994e+06

@@ -12,6 +12,8 @@ register stages.
 ![Routed block: the sixteen line-buffer macros labelled by bank, standard cells shaded by unit, the three bus stage strips in red, pins by side](doc/images/layout.png)
 
 The picture shows the routed layout of commit 428b914, release 1.1, with the clock entry buffer ringed (`make layout-image`).
+The layout of release 1.2, with the ECO's 473 cells ringed, is in
+`doc/images/layout_1_2.png` (`make eco-layout-image`).
 
 Release 1.1 (commit 428b914) is the signed-off release. It keeps the
 function and the outline of 1.0.1 and changes the layout: a clock entry
@@ -23,6 +25,20 @@ passed every step and its whole run ended in `SIGNOFF PASS launceston:
 29 passed`; `signoff run --release` ran once on the same layout (run record
 `runs/release_1_1.rst`).
 
+Release 1.2 adds register `WHITE` (address 0x06) and clips every output
+pixel at it, as a functional ECO on the routed database of release 1.1. The
+RTL and model changes are patches in `eco/` that make applies to copies, so
+that `make` still builds release 1.1 from unchanged RTL, scripts, bench and
+cases, and its final DEF stays the release's byte for byte. The ECO copies
+the fan-in cones of the 20 new and 40 changed registers from the patched
+synthesis into 1.1's routed database, rebalances the scan chains, repairs
+with every start cell kept at its master and place, and has its own
+sign-off configuration (`signoff/launceston_eco.toml`) with the same locked
+limits and a `[frozen]` table (`doc/physical.rst`, section 10). Its whole
+sign-off run in a working build of commit 9818f29 ended in `SIGNOFF PASS
+launceston_eco: 30 passed`; a clean-checkout `make signoff` of both
+configurations has not been run yet (`runs/release_1_2.rst`).
+
 ## Releases
 
 Each release is named by the commit of its design, layout and views, the
@@ -33,6 +49,7 @@ commit of its documents, and the run record of its sign-off.
 | 1.0 | 7317d05 | 9ddb277 | `runs/signoff_routed_5.rst` (`--release`: `SIGNOFF PASS launceston: 30 passed`) |
 | 1.0.1 | d609804 | d428ab1 | `runs/release_1_0_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`) |
 | 1.1 | 428b914 | 0d943e0 | `runs/release_1_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`; `--release`: `SIGNOFF PASS launceston: 30 passed`) |
+| 1.2 (candidate) | 9818f29 | this commit's | `runs/release_1_2.rst` (whole run in a working build: `SIGNOFF PASS launceston_eco: 30 passed`; no clean-checkout run yet) |
 
 The figures in this README come from commit 0d943e0's documents and the
 clean-checkout run of commit 428b914 recorded in `runs/release_1_1.rst`,
@@ -47,7 +64,10 @@ reason) and the layout.
 The results below are from the sign-off run and own checks of release 1.1
 (fresh clone of commit 428b914), unless the row names another run. The SRAM
 has a typical timing view only, so every figure through a macro, power and
-drop are estimates.
+drop are estimates. Release 1.2's figures, from its whole run in a working
+build of commit 9818f29, stand beside these in `runs/release_1_2.rst`:
+setup +8.3 ps at SS, hold +6.4 ps at FF, 112.1 mW at the workload and
+9,152.4 um2 of cells.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
@@ -89,6 +109,32 @@ in 1.0.1); detailed routing reads setup 6.4 ps better than global routing
 before the ECO (-9.7 against -16.1 ps; -105.2 against +0.9 in 1.0.1); every
 data slew is within 63% of its limit; power at the workload 111.8 mW
 against the 150.0 mW target, with 9,109.9 um2 of cells (9,353 in 1.0.1).
+
+Closed for release 1.2, in a working build of commit 9818f29: the
+specification, the model patch and the `white_level` run (the patched model
+writes the eleven locked pairs byte for byte, `make eco-cases-check`); the
+patched RTL passes all twelve runs in both simulators and from 17 random
+start states; sign-off's function checks of the ECO configuration run in
+CI; the ECO's layout passed its whole sign-off run (`SIGNOFF PASS
+launceston_eco: 30 passed`, with 473 cells added, 51 removed, none moved or
+resized, 2,489 nets routed again) and every own check on its layout, the
+equivalence proof against the patched RTL included.
+
+Open for release 1.2:
+- a clean-checkout `make signoff` of both configurations has not been run,
+  so release 1.2 is a candidate and release 1.1 stays the signed-off
+  release; the hand-off timing of 1.2 against its sign-off report (`make
+  eco-views-timing`) is not recorded;
+- the worst data slew rose to 309.8 ps of 320 (97%), at the input of one of
+  the ECO's hold buffers, and the worst clock pin slew at TT to 46.4 ps of
+  60, at a shadow WHITE register;
+- the rows of the centre column are full beside the output stage, so the
+  ECO's cells there stand in the second bus stage's strip, whose group they
+  join; the clip's paths keep +8.3 ps of setup;
+- a control mutant survives in the released guide window (the reset of
+  `cross_valid` stuck at 0), and the loss of the active WHITE copy's reset
+  cannot be seen at the ports, because the next accepted frame start loads
+  it from the reset shadow copy; no case was added for either.
 
 Open:
 - one net on a path within 30 ps of failing is still detoured after
