@@ -344,7 +344,7 @@ give.
      - 43,343
    * - White-level ECO of release 1.2 in a working build (release_1_2)
      - 9818f29
-     - ECO GDS, SIGNOFF PASS launceston_eco, 30 checks pass; own checks pass
+     - ECO GDS, SIGNOFF PASS launceston_eco, 30 checks pass, --release 31; own checks pass
      - +8.3
      - 0
      - +6.4 at FF

@@ -153,17 +153,26 @@ Target                      Result
 ``eco-class-paths``         Window read +41.3 ps at SS (43.0 in 1.1)
 ``eco-equiv``               The final netlist equals the patched RTL
 ``eco-cases-check``         Twelve pairs equal; the eleven locked ones byte for byte
+``eco-views-timing``        Hand-off constraints agree with the project's within 0.001 ps
+                            and with the sign-off report within 0.000 ps, both modes, SS
+                            and FF
 ==========================  ===============================================================
 
 6. Release run
 ==============
 
-See the README for the verdict of ``signoff run signoff/launceston_eco.toml
---release``.
+``signoff run signoff/launceston_eco.toml --release`` ran once on the same
+files, with the ``runs/signoff.csv`` that the whole run wrote, in a folder
+of its own. Every figure agreed with the record. Its last lines are below.
+
+.. code-block:: text
+
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS launceston_eco: 31 passed; not applicable: antenna, levels, faults
 
 7. Not run
 ==========
 
-A clean-checkout ``make signoff`` of both configurations, and the hand-off
-timing of release 1.2 against its sign-off report (``make
-eco-views-timing``), unless the README names their runs.
+A clean-checkout ``make signoff`` of both configurations.

@@ -36,8 +36,9 @@ with every start cell kept at its master and place, and has its own
 sign-off configuration (`signoff/launceston_eco.toml`) with the same locked
 limits and a `[frozen]` table (`doc/physical.rst`, section 10). Its whole
 sign-off run in a working build of commit 9818f29 ended in `SIGNOFF PASS
-launceston_eco: 30 passed`; a clean-checkout `make signoff` of both
-configurations has not been run yet (`runs/release_1_2.rst`).
+launceston_eco: 30 passed`, and `signoff run --release` on the same layout
+in `SIGNOFF PASS launceston_eco: 31 passed`; a clean-checkout `make
+signoff` of both configurations has not been run yet (`runs/release_1_2.rst`).
 
 ## Releases
 
@@ -49,7 +50,7 @@ commit of its documents, and the run record of its sign-off.
 | 1.0 | 7317d05 | 9ddb277 | `runs/signoff_routed_5.rst` (`--release`: `SIGNOFF PASS launceston: 30 passed`) |
 | 1.0.1 | d609804 | d428ab1 | `runs/release_1_0_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`) |
 | 1.1 | 428b914 | 0d943e0 | `runs/release_1_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`; `--release`: `SIGNOFF PASS launceston: 30 passed`) |
-| 1.2 (candidate) | 9818f29 | this commit's | `runs/release_1_2.rst` (whole run in a working build: `SIGNOFF PASS launceston_eco: 30 passed`; no clean-checkout run yet) |
+| 1.2 (candidate) | 9818f29 | 5a3e3a2 and the commit that names it | `runs/release_1_2.rst` (working build: `SIGNOFF PASS launceston_eco: 30 passed`; `--release`: `SIGNOFF PASS launceston_eco: 31 passed`; no clean-checkout run yet) |
 
 The figures in this README come from commit 0d943e0's documents and the
 clean-checkout run of commit 428b914 recorded in `runs/release_1_1.rst`,
@@ -118,13 +119,13 @@ start states; sign-off's function checks of the ECO configuration run in
 CI; the ECO's layout passed its whole sign-off run (`SIGNOFF PASS
 launceston_eco: 30 passed`, with 473 cells added, 51 removed, none moved or
 resized, 2,489 nets routed again) and every own check on its layout, the
-equivalence proof against the patched RTL included.
+equivalence proof against the patched RTL included; its hand-off views agree
+with that run's report within 0.001 ps (`make eco-views-timing`).
 
 Open for release 1.2:
 - a clean-checkout `make signoff` of both configurations has not been run,
   so release 1.2 is a candidate and release 1.1 stays the signed-off
-  release; the hand-off timing of 1.2 against its sign-off report (`make
-  eco-views-timing`) is not recorded;
+  release;
 - the worst data slew rose to 309.8 ps of 320 (97%), at the input of one of
   the ECO's hold buffers, and the worst clock pin slew at TT to 46.4 ps of
   60, at a shadow WHITE register;
