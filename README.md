@@ -125,7 +125,7 @@ with that run's report within 0.001 ps (`make eco-views-timing`).
 Open for release 1.2:
 - a clean-checkout `make signoff` of both configurations has not been run,
   so release 1.2 is a candidate and release 1.1 stays the signed-off
-  release;
+  release (`signoff/pending`);
 - the worst data slew rose to 309.8 ps of 320 (97%), at the input of one of
   the ECO's hold buffers, and the worst clock pin slew at TT to 46.4 ps of
   60, at a shadow WHITE register;
