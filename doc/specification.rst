@@ -610,9 +610,12 @@ dropped.
 11. RTL freeze
 ==============
 
-The RTL is frozen at commit 61ce0b1, whose files under ``rtl/`` are the ones
-synthesized, placed and routed for the recorded sign-off run. The outline is
-fixed with it. The core is 343.98 by 171.99 um and the die 345.06 by
+The RTL was frozen at commit 61ce0b1 for release 1.0. Release 1.1 changed it
+once, at commit d311dfa, to clock each line-buffer macro through its own clock
+gate, with release 1.0.1's power report as the reason; the files under
+``rtl/`` at that commit are the ones synthesized, placed and routed for
+release 1.1's sign-off run. The outline is fixed with the freeze and did not
+change. The core is 343.98 by 171.99 um and the die 345.06 by
 172.53 um (59,533 um2), exactly twice as wide as tall, derived at 56% starting
 utilization in the Launceston-RMS Physical Design, section 1.1. After the
 freeze an RTL change needs a reason from a report, a review or a failing test.

@@ -352,3 +352,13 @@ give.
      - 0
      - 9,152.4
      - 43,343
+   * - Release 1.2, clean-checkout make signoff of both configurations (release_1_2, section 7)
+     - cb5db69
+     - 1.1 and ECO GDS, both equal to the working build's; SIGNOFF PASS launceston 29 and launceston_eco 30; 30 make steps pass
+     - +8.3 (1.1: +10.7)
+     - 0
+     - +6.4 at FF (1.1: +7.0)
+     - 0
+     - 0
+     - 9,152.4
+     - 43,343

@@ -26,8 +26,8 @@ section 10). The runs below were made in one working build at commit
 - The project's own checks ran on the ECO's layout through their ``eco-``
   targets (section 5).
 
-A clean-checkout ``make signoff`` of both configurations was not run, and
-release 1.1's configuration was not signed off again in this build.
+Release 1.1's configuration was not signed off again in this build. The
+clean-checkout ``make signoff`` of both configurations is in section 7.
 
 2. Trials
 =========
@@ -133,8 +133,14 @@ Mutants, all / control            29 / 30       29 / 30, 19 / 20
 The worst data slew is the input of one of the ECO's hold buffers
 (``hold41228``), at 97% of its limit. The worst clock pin slew is a shadow
 WHITE register's. A control mutant survives in the released guide window
-(``guide_window.v``, line 179, the reset of ``cross_valid`` stuck at 0);
-the ECO did not change that logic, and no case was added for it.
+(``guide_window.v``, line 179: the reset condition of ``cross_valid`` and
+``cross_last`` stuck at 0, as sign-off's report names it); the ECO did not
+change that logic, and no case was added for it. By reasoning, not proved,
+it changes no output for a reset of the specified four cycles or more:
+``cross_valid`` then loads ``centre_valid``, which reset holds at 0, one
+edge later, and ``cross_last`` drives nothing in the top level. The
+survivor of the draw over all modules is release 1.1's, which the proof
+``make proof-centre-valid`` shows to change no output.
 
 5. Own checks
 =============
@@ -172,7 +178,79 @@ of its own. Every figure agreed with the record. Its last lines are below.
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS launceston_eco: 31 passed; not applicable: antenna, levels, faults
 
-7. Not run
+7. Clean-checkout sign-off
+==========================
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=10`` ran on a fresh clone of
+commit cb5db69 (design, layout scripts and views as at 9818f29), with an
+empty home folder and a plain build folder, from 05:34 to 08:04 UTC (8,974
+s). It built release 1.1 and the ECO, ran the whole sign-off of both
+configurations with ``--record`` and every own check: ``30 passed, 0
+failed``.
+
+- Release 1.1's final DEF equals the release's byte for byte (SHA-256
+  ``737e3ed20991d1d4...``).
+- The ECO's synthesized netlist, final DEF (SHA-256
+  ``c55b7915c0170795...``), final netlist and GDS equal those of the
+  working build in sections 3 and 4 byte for byte, so the frozen figures,
+  chains and clock arrivals above stand for this run too.
+- Both whole runs wrote the same figures as the committed
+  ``runs/signoff.csv``, which therefore did not change.
+- The ECO's script times in this run: edits 39 s, repair 197 s, against
+  1,286 s for release 1.1's whole layout (its layout step here took 1,075 s
+  of wall time).
+
+The whole runs' last lines are below.
+
+.. code-block:: text
+
+   signoff run signoff/launceston.toml -j 10 --record
+   PASS  mutants      2 of 2 items passed, 1632 s
+   PASS  drc          3 of 3 items passed, 1647 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=43231 cell_area_um2=9109.9 wire_length_um=1.1585e+06
+            power_mw=111.82 setup_slack_ns=0.010656 hold_slack_ns=0.006977 ...
+   SIGNOFF PASS launceston: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   signoff run signoff/launceston_eco.toml -j 10 --record
+   PASS  frozen       6 of 6 items passed, 520 s
+   PASS  drc          3 of 3 items passed, 1554 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=43343 cell_area_um2=9152.4 wire_length_um=1.1699e+06
+            power_mw=112.14 setup_slack_ns=0.008253 hold_slack_ns=0.006392 ...
+   SIGNOFF PASS launceston_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The steps and their wall times, from the run's log:
+
+==========================  ======  ==========================  ======
+Step                        s       Step                        s
+==========================  ======  ==========================  ======
+``synth``                   71      ``check-skew``              315
+``layout``                  1,075   ``check-scan-shift``        485
+``views``                   249     ``check-reset-x``           3
+``signoff-whole``           1,656   ``eco-cases-check``         2
+``views-timing``            105     ``eco-synth``               68
+``views-model``             104     ``eco-layout``              268
+``top-hold``                144     ``eco-views``               262
+``check-floorplan``         46      ``eco-signoff-whole``       1,564
+``check-flow``              379     ``eco-views-timing``        102
+``equiv-final``             26      ``eco-views-model``         77
+``bench-random-start``      119     ``eco-top-hold``            135
+``class-paths``             360     ``eco-check-floorplan``     74
+``check-chains``            22      ``eco-equiv``               24
+``check-pd``                11      ``eco-class-paths``         319
+``check-vt``                18      ``eco-checks``              896
+==========================  ======  ==========================  ======
+
+``eco-checks`` ran the chain, phase-detect, SLVT, skew, scan-shift and
+reset checks on the ECO's layout (6 passed); ``bench-random-start`` ran on
+both the released and the patched RTL.
+
+8. Not run
 ==========
 
-A clean-checkout ``make signoff`` of both configurations.
+``signoff run --release`` was run once on the ECO configuration, in the
+working build (section 6), and not again on the clean checkout's files,
+which are equal to it byte for byte.

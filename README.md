@@ -15,7 +15,9 @@ The picture shows the routed layout of commit 428b914, release 1.1, with the clo
 The layout of release 1.2, with the ECO's 473 cells ringed, is in
 `doc/images/layout_1_2.png` (`make eco-layout-image`).
 
-Release 1.1 (commit 428b914) is the signed-off release. It keeps the
+Release 1.2 is the newest signed-off release, and release 1.1 is still
+built and signed off by the same `make signoff`. Release 1.1 (commit
+428b914) keeps the
 function and the outline of 1.0.1 and changes the layout: a clock entry
 buffer at the clock pin, each line-buffer macro clocked through its own
 clock gate, scan chains ordered by clock arrival, the scan enable tree built
@@ -34,11 +36,15 @@ the fan-in cones of the 20 new and 40 changed registers from the patched
 synthesis into 1.1's routed database, rebalances the scan chains, repairs
 with every start cell kept at its master and place, and has its own
 sign-off configuration (`signoff/launceston_eco.toml`) with the same locked
-limits and a `[frozen]` table (`doc/physical.rst`, section 10). Its whole
-sign-off run in a working build of commit 9818f29 ended in `SIGNOFF PASS
-launceston_eco: 30 passed`, and `signoff run --release` on the same layout
-in `SIGNOFF PASS launceston_eco: 31 passed`; a clean-checkout `make
-signoff` of both configurations has not been run yet (`runs/release_1_2.rst`).
+limits and a `[frozen]` table (`doc/physical.rst`, section 10). From a
+clean checkout of commit cb5db69, `make signoff` built release 1.1 and the
+ECO, ran the whole sign-off of both configurations with `--record` and
+every own check, and passed all 30 steps in 150 minutes: `SIGNOFF PASS
+launceston: 29 passed` and `SIGNOFF PASS launceston_eco: 30 passed`. Its
+1.1 DEF equals the release's and its ECO DEF, netlist and GDS equal the
+working build's byte for byte. `signoff run --release` ran once on the ECO
+configuration, in that working build of commit 9818f29, and ended in
+`SIGNOFF PASS launceston_eco: 31 passed` (`runs/release_1_2.rst`).
 
 ## Releases
 
@@ -50,7 +56,7 @@ commit of its documents, and the run record of its sign-off.
 | 1.0 | 7317d05 | 9ddb277 | `runs/signoff_routed_5.rst` (`--release`: `SIGNOFF PASS launceston: 30 passed`) |
 | 1.0.1 | d609804 | d428ab1 | `runs/release_1_0_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`) |
 | 1.1 | 428b914 | 0d943e0 | `runs/release_1_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`; `--release`: `SIGNOFF PASS launceston: 30 passed`) |
-| 1.2 (candidate) | 9818f29 | 5a3e3a2 and the commit that names it | `runs/release_1_2.rst` (working build: `SIGNOFF PASS launceston_eco: 30 passed`; `--release`: `SIGNOFF PASS launceston_eco: 31 passed`; no clean-checkout run yet) |
+| 1.2 | 9818f29 | DOCS_COMMIT | `runs/release_1_2.rst` (`make signoff` from a clean checkout of cb5db69: `SIGNOFF PASS launceston: 29 passed` and `SIGNOFF PASS launceston_eco: 30 passed`; `--release`: `SIGNOFF PASS launceston_eco: 31 passed`) |
 
 The figures in this README come from commit 0d943e0's documents and the
 clean-checkout run of commit 428b914 recorded in `runs/release_1_1.rst`,
@@ -65,10 +71,11 @@ reason) and the layout.
 The results below are from the sign-off run and own checks of release 1.1
 (fresh clone of commit 428b914), unless the row names another run. The SRAM
 has a typical timing view only, so every figure through a macro, power and
-drop are estimates. Release 1.2's figures, from its whole run in a working
-build of commit 9818f29, stand beside these in `runs/release_1_2.rst`:
-setup +8.3 ps at SS, hold +6.4 ps at FF, 112.1 mW at the workload and
-9,152.4 um2 of cells.
+drop are estimates. Release 1.2's figures, from the clean-checkout run of
+commit cb5db69 (equal to its working build's), stand beside these in
+`runs/release_1_2.rst`: setup +8.3 ps at SS, hold +6.4 ps at FF, 112.1 mW at
+the workload and 9,152.4 um2 of cells. The same run's whole sign-off of
+release 1.1 gave its setup, hold, power and area below again.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
@@ -111,7 +118,8 @@ before the ECO (-9.7 against -16.1 ps; -105.2 against +0.9 in 1.0.1); every
 data slew is within 63% of its limit; power at the workload 111.8 mW
 against the 150.0 mW target, with 9,109.9 um2 of cells (9,353 in 1.0.1).
 
-Closed for release 1.2, in a working build of commit 9818f29: the
+Closed for release 1.2, in a working build of commit 9818f29 and again in
+the clean-checkout run of commit cb5db69: the
 specification, the model patch and the `white_level` run (the patched model
 writes the eleven locked pairs byte for byte, `make eco-cases-check`); the
 patched RTL passes all twelve runs in both simulators and from 17 random
@@ -120,22 +128,26 @@ CI; the ECO's layout passed its whole sign-off run (`SIGNOFF PASS
 launceston_eco: 30 passed`, with 473 cells added, 51 removed, none moved or
 resized, 2,489 nets routed again) and every own check on its layout, the
 equivalence proof against the patched RTL included; its hand-off views agree
-with that run's report within 0.001 ps (`make eco-views-timing`).
+with that run's report within 0.001 ps (`make eco-views-timing`); the
+clean-checkout `make signoff` of both configurations, 30 of 30 steps.
 
 Open for release 1.2:
-- a clean-checkout `make signoff` of both configurations has not been run,
-  so release 1.2 is a candidate and release 1.1 stays the signed-off
-  release (`signoff/pending`);
 - the worst data slew rose to 309.8 ps of 320 (97%), at the input of one of
   the ECO's hold buffers, and the worst clock pin slew at TT to 46.4 ps of
   60, at a shadow WHITE register;
 - the rows of the centre column are full beside the output stage, so the
   ECO's cells there stand in the second bus stage's strip, whose group they
   join; the clip's paths keep +8.3 ps of setup;
-- a control mutant survives in the released guide window (the reset of
-  `cross_valid` stuck at 0), and the loss of the active WHITE copy's reset
-  cannot be seen at the ports, because the next accepted frame start loads
-  it from the reset shadow copy; no case was added for either.
+- a control mutant survives in the released guide window: the reset
+  condition of `cross_valid` and `cross_last` stuck at 0. By reasoning, not
+  proved, it changes no output for any reset of the specified four cycles
+  or more, since `cross_valid` then loads `centre_valid`, which reset holds
+  at 0, one edge later (Launceston-RMS Interface, section 6). The loss of
+  the active WHITE copy's reset, a hand-made mutant, cannot be seen at the
+  ports either, because the next accepted frame start loads it from the
+  reset shadow copy. No case was added for either;
+- `signoff run --release` ran on the working build's files and not again on
+  the clean checkout's, which are equal to them byte for byte.
 
 Open:
 - one net on a path within 30 ps of failing is still detoured after
@@ -172,7 +184,8 @@ Open:
   `doc/design_review.rst`).
 
 The RTL is frozen at commit d311dfa (the macros' clock gates), with the outline of 345.06 by 172.53 um
-(specification, section 11).
+(specification, section 11); release 1.2 changes it only through the patch
+in `eco/`.
 
 ## Use
 
