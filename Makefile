@@ -17,7 +17,12 @@ override PNR_THREADS   := 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES      := $(sort $(wildcard rtl/*.v))
-FUNC_SDC       := constraints/launceston_func.sdc
+
+# Synthesis and the layout close at the 1.6 GHz grade, and sign-off judges the
+# same layout at both grades: FUNC_SDC is the grade that the flow closes,
+# FUNC_SDC_1500 the requirements' grade.
+FUNC_SDC       := constraints/launceston_1600_func.sdc
+FUNC_SDC_1500  := constraints/launceston_func.sdc
 SHIFT_SDC      := constraints/launceston_shift.sdc
 SIGNOFF_CONFIG := signoff/launceston.toml
 PLACED_DEF     ?= build/pnr/launceston.placed.def
@@ -54,18 +59,71 @@ include tools/tools.mk
 # ------------------------------------------------------------------------------
 # Cases and bench
 # ------------------------------------------------------------------------------
+# The model writes every case pair into build/cases, and each must equal the
+# committed pair byte for byte: the eleven locked runs and white_level.
+CASES_DIR  := build/cases
+CASE_RUNS  := workload borders blanking packets reset gaps random reset_rows reset_flush \
+    reset_release reset_start white_level
+CASES_BAD  := build/cases-bad
+
+# $(call cases_compare,MODEL,FOLDER): one line for each pair, and exit 1 unless
+# the model wrote every pair and each equals the committed one. A generator
+# that stops still leaves the pairs that it wrote to be compared.
+cases_compare = rm -rf $(2); mkdir -p $(2); status=0; \
+    python3 $(1)/gen_cases.py --out $(2) $(CASE_RUNS) || status=1; \
+    equal=0; total=0; \
+    for run in $(CASE_RUNS); do \
+        total=$$((total + 1)); problems=""; \
+        for kind in stim expect; do \
+            file=$$run.$$kind.hex; \
+            if [ ! -f $(2)/$$file ]; then problems="$$problems $$file not written,"; \
+            elif [ ! -f tests/cases/$$file ]; then problems="$$problems $$file not committed,"; \
+            elif ! cmp -s $(2)/$$file tests/cases/$$file; then problems="$$problems $$file differs,"; fi; \
+        done; \
+        if [ -z "$$problems" ]; then \
+            equal=$$((equal + 1)); echo "pass $$run: stimulus and expected output equal the committed pair"; \
+        else \
+            echo "FAIL $$run:$${problems%,}"; \
+        fi; \
+    done; \
+    echo "$$equal of $$total pairs equal"; \
+    test $$status -eq 0 -a $$equal -eq $$total
+
 cases:
-	python3 model/gen_cases.py
+	@$(call cases_compare,model,$(CASES_DIR))
+
+# Write the pairs into tests/cases: only white_level, since the locked pairs
+# are never written there.
+cases-write:
+	python3 model/gen_cases.py --out tests/cases white_level
+
+# With WHITE's default at 1022 the runs whose outputs reach 1023 must differ.
+CASES_BAD_DEFAULT := s/^WHITE_DEFAULT = PIXEL_MAX/WHITE_DEFAULT = 1022/
+
+cases-bad:
+	rm -rf $(CASES_BAD)
+	mkdir -p $(CASES_BAD)
+	cp -r model $(CASES_BAD)/model
+	rm -rf $(CASES_BAD)/model/__pycache__
+	sed -i '$(CASES_BAD_DEFAULT)' $(CASES_BAD)/model/launceston_model.py
+	grep -q '^WHITE_DEFAULT = 1022' $(CASES_BAD)/model/launceston_model.py \
+	    || { echo "cases-bad: the model was not changed"; exit 1; }
+	status=0; { $(call cases_compare,$(CASES_BAD)/model,$(CASES_BAD)/cases); } > $(CASES_BAD)/compare.log 2>&1 \
+	    || status=$$?; \
+	grep -E "^(pass|FAIL|[0-9]+ of)" $(CASES_BAD)/compare.log; \
+	test $$status -ne 0 || { echo "cases-bad: the compare passed"; exit 1; }; \
+	for run in workload white_level; do \
+	    grep -q "^FAIL $$run:" $(CASES_BAD)/compare.log || { echo "cases-bad: $$run passed"; exit 1; }; \
+	done; \
+	echo "cases-bad: the compare failed as it must with WHITE_DEFAULT = 1022"
 
 bench:
 	tb/run_bench.sh
 
 # Every run again from random register and SRAM states, seeds 1 to 16 and all
-# ones, on release 1.1's RTL and on the patched RTL of release 1.2
+# ones
 bench-random-start:
-	status=0; tb/run_bench.sh random-start || status=1; \
-	$(MAKE) --no-print-directory eco-bench-random-start || status=1; \
-	exit $$status
+	tb/run_bench.sh random-start
 
 # Broken cases that the testbench must fail
 bench-faults:
@@ -401,8 +459,14 @@ views-model-bad: $(VIEWS_MODEL_DIR)/func_SS/figures.txt $(VIEWS_TIMING_DIR)/func
 # Sign-off
 # ------------------------------------------------------------------------------
 # One sign-off runs at a time, each --only run in a folder of its own.
+SIGNOFF_CONFIG_1600 := signoff/launceston_1600.toml
+
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
+
+check-function-1600:
+	signoff run $(SIGNOFF_CONFIG_1600) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff-function-1600
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff-early
@@ -439,15 +503,12 @@ run_steps = passed=0; failed=0; \
 # Proofs that stand beside the testbench
 -include tests/formal/formal.mk
 
-# Release 1.2: the white-level ECO on the routed database of 1.1
--include eco/eco.mk
-
 PROJECT_CHECKS := $(OWN_CHECKS)
 
 # Everything from the RTL to the GDS, the ECO included, then the whole
 # sign-off run and the project's own checks. Outside CI.
 SIGNOFF_STEPS := synth layout views signoff-whole views-timing views-model top-hold check-floorplan check-flow equiv-final \
-    bench-random-start class-paths $(PROJECT_CHECKS) $(ECO_SIGNOFF_STEPS)
+    bench-random-start class-paths $(PROJECT_CHECKS)
 
 # The hand-off views are held to the whole run's own report.
 signoff: export VIEWS_SIGNOFF_REPORT = build/signoff/launceston/report.json
@@ -457,7 +518,7 @@ signoff:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := check-function check-function-eco eco-cases-check bench-random-start synth layout check-flow check-flow-bad equiv-final early \
+CI_STEPS := check-function check-function-1600 cases cases-bad bench-random-start synth layout check-flow check-flow-bad equiv-final early \
     check-floorplan $(PROJECT_CHECKS)
 
 ci:
@@ -465,8 +526,8 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/signoff-function build/signoff-early \
-	    $(REPORT_DIR) $(BAD_REPORT_DIR) $(VIEWS_DIR) $(ECO_DIR) build/signoff-function-eco
+	    $(REPORT_DIR) $(BAD_REPORT_DIR) $(VIEWS_DIR) build/signoff-function-1600 $(CASES_DIR) $(CASES_BAD)
 
-.PHONY: cases bench bench-random-start bench-faults synth-timing place layout check-floorplan equiv-placed equiv-final report-layout detour-report net-report port-timing \
-    check-flow check-flow-bad feed-points views check-function early signoff-whole \
+.PHONY: cases cases-write cases-bad bench bench-random-start bench-faults synth-timing place layout check-floorplan equiv-placed equiv-final report-layout detour-report net-report port-timing \
+    check-flow check-flow-bad feed-points views check-function check-function-1600 early signoff-whole \
     signoff ci clean

@@ -50,7 +50,8 @@
       "+test=reset_rows",
       "+test=reset_flush",
       "+test=reset_release",
-      "+test=reset_start"
+      "+test=reset_start",
+      "+test=white_level"
     ]
   },
   "spec": "doc/specification.rst",
@@ -62,7 +63,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/launceston_func.sdc"
+      "constraints/launceston_1600_func.sdc"
     ]
   },
   "goal": null,

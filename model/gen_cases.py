@@ -12,13 +12,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import launceston_model as model
 import numpy as np
 from launceston_model import (ADDRESS_CFA, ADDRESS_HEIGHT, ADDRESS_SIM_HI, ADDRESS_SIM_LO,
-                              ADDRESS_WIDTH, HB_MIN, HEADER_CODE, LANES, Beat)
+                              ADDRESS_WHITE, ADDRESS_WIDTH, HB_MIN, HEADER_CODE, LANES, Beat)
 
 
 DEFAULT_SIM_LO, DEFAULT_SIM_HI = model.registers_from_similarity(model.DEFAULT_SIMILARITY)
 RUNS = ("workload", "borders", "blanking", "packets", "reset", "gaps", "random",
-        "reset_rows", "reset_flush", "reset_release", "reset_start")
-EDGE_BUDGET = {"workload": 30000}
+        "reset_rows", "reset_flush", "reset_release", "reset_start", "white_level")
+EDGE_BUDGET = {"workload": 30000, "white_level": 6000}
 EDGE_BUDGET_OTHER = 15000
 
 
@@ -69,6 +69,7 @@ class Stimulus:
         self.expected = []
         self.refused = []
         self.default_table = []
+        self.checks = []
 
     @property
     def edge(self):
@@ -120,6 +121,10 @@ class Stimulus:
     def refuse(self, edge, kind):
         self.refused.append((edge, kind))
 
+    def after(self, check, *arguments):
+        """Runs check(name, result, *arguments) on the model's result."""
+        self.checks.append((check, arguments))
+
     # Packets
     def header(self, count, code=HEADER_CODE):
         self.put(1, 1, 0, (code << 32) | (int(self.rng.integers(0, 1 << 28)) << 4) | count)
@@ -157,17 +162,27 @@ class Stimulus:
                 self.put(1, 0, 0, int(self.rng.integers(0, 1 << 32)))
         return start
 
-    def frame(self, image, start, blanking, row_options=None, virtual_rows=4):
-        """Sends a frame in which row r + 1 starts blanking[r] edges after the slots of row r."""
+    def frame(self, image, start, blanking, row_options=None, virtual_rows=4, packets=None):
+        """Sends a frame in which row r + 1 starts blanking[r] edges after the slots of row r.
+
+        packets maps a row to the writes of a packet sent two edges after its slots.
+        """
         height, width = image.shape
         groups = width // LANES
         row_options = row_options or {}
+        packets = packets or {}
         starts = []
         edge = start
         for r in range(height):
             options = row_options.get(r, {})
             self.row(image[r], edge, sof=(r == 0), **options)
             starts.append(edge)
+            if r in packets:
+                self.idle(2)
+                header = self.edge
+                self.packet(packets[r])
+                for i, (address, value) in enumerate(packets[r]):
+                    self.expect(header + 1 + i, "write", address=address, value=value & 0xFFFFFFFF)
             if r < height - 1:
                 edge += groups + blanking[r]
         period = starts[-1] - starts[-2]
@@ -905,6 +920,163 @@ def run_random():
     return s
 
 
+# -----------------------------------------------------------------------------
+# White level
+# -----------------------------------------------------------------------------
+
+CLIP_MODES = (model.MODE_PASS, model.MODE_GREEN, model.MODE_WEIGHTED)
+
+
+def frame_at(result, edge):
+    for frame in result.frames:
+        if frame.start == edge:
+            return frame
+    raise AssertionError("no frame starts at edge %d" % edge)
+
+
+def presented_whole(result, frame, y):
+    groups = frame.config.width
+    return any(o.frame is frame and o.row == y and o.cut >= o.start + groups
+               and o.start + groups <= result.edges for o in result.output_rows)
+
+
+def outputs_with_white(frame, white, rows):
+    image = model.FrameImage(frame.image.width, frame.image.height, frame.image.cfa,
+                             frame.image.similarity, white)
+    image.rows = frame.image.rows
+    return [image.output_row(y) for y in rows]
+
+
+def require_visible(name, result, start, rows, other):
+    """Fails unless the output rows, presented whole, would change with WHITE at other."""
+    frame = frame_at(result, start)
+    for y in rows:
+        if not presented_whole(result, frame, y):
+            raise AssertionError("%s: output row %d of the frame at edge %d is not presented whole"
+                                 % (name, y, start))
+    actual = [frame.image.output_row(y) for y in rows]
+    if all(np.array_equal(a, b) for a, b in zip(actual, outputs_with_white(frame, other, rows))):
+        raise AssertionError("%s: output rows %d to %d of the frame at edge %d are the same with WHITE %d"
+                             % (name, rows[0], rows[-1], start, other))
+
+
+def require_clips(name, result, start):
+    """Counts the outputs that the clip lowers in each mode, and fails unless every count is above 0."""
+    frame = frame_at(result, start)
+    rows = list(range(frame.config.height))
+    for y in rows:
+        if not presented_whole(result, frame, y):
+            raise AssertionError("%s: output row %d of the frame at edge %d is not presented whole"
+                                 % (name, y, start))
+    brightest = max(int(row.max()) for row in outputs_with_white(frame, model.PIXEL_MAX, rows))
+    counts = [frame.image.statistics["clip_" + mode] for mode in CLIP_MODES]
+    print("%s: frame at edge %d, WHITE %d, brightest output %d, clipped pass %d green %d weighted %d"
+          % ((name, start, frame.config.white, brightest) + tuple(counts)))
+    if frame.config.white >= brightest or min(counts) == 0:
+        raise AssertionError("%s: the frame at edge %d leaves a mode without a clipped output" % (name, start))
+
+
+def run_white_level():
+    s = start_run("white_level", 12)
+
+    def blanking():
+        return s.rng.integers(HB_MIN, HB_MIN + 8, 7).tolist()
+
+    # Frame 1: random scene, WHITE below its brightest output from the payload
+    # sampled at the edge before the frame start, and a write between rows 3 and 4
+    white = int(s.rng.integers(600, 900))
+    s.configure(24, 8, int(s.rng.integers(0, 4)), random_similarity(s.rng))
+    s.packet([(ADDRESS_WHITE, white)])
+    image = scene(s.rng, 8, 96, "random")
+    next_cfa = int(s.rng.integers(0, 4))
+    writes = [(ADDRESS_WIDTH, 16), (ADDRESS_CFA, next_cfa), (ADDRESS_WHITE, 0)]
+    starts, period, end = s.frame(image, s.edge, blanking(), packets={3: writes})
+    s.expect(starts[0], "frame_start", width=24, white=white)
+    s.after(require_clips, starts[0])
+    s.after(require_visible, starts[0], [0, 1, 2, 3], 0)
+    s.after(require_visible, starts[0], [4, 5, 6, 7], 0)
+
+    # Frame 2: back to back, WHITE 0. In the flush, a write with bits above 9,
+    # writes to addresses that share bits with 0x06, then a frame start on the
+    # edge of virtual row 9, which the guard drops
+    image = scene(s.rng, 8, 64, "random")
+    starts, period, end = s.frame(image, end, blanking())
+    s.expect(starts[0], "frame_start", width=16, cfa=next_cfa, white=0)
+    s.after(require_visible, starts[0], list(range(8)), model.PIXEL_MAX)
+    s.idle_until(starts[7] + 16 + 4)
+    s.expect(s.edge + 1, "write", address=ADDRESS_WHITE, known=True)
+    s.expect(s.edge + 2, "write", address=0x0E, known=False)
+    s.expect(s.edge + 3, "write", address=0x86, known=False)
+    s.packet([(ADDRESS_WHITE, 0xFFFFFD55), (0x0E, 0), (0x86, 0), (ADDRESS_CFA, 2),
+              (ADDRESS_SIM_LO, 0x0000FFFF), (ADDRESS_SIM_HI, 0)])
+    s.idle_until(starts[7] + 2 * period)
+    s.put(1, 1, 1, 0)
+    s.expect(starts[7] + 2 * period, "virtual_row", row=9)
+    s.expect(starts[7] + 2 * period, "row_drop", reason="guard", sof=1)
+    s.after(require_visible, starts[0], [5, 6, 7], 0x155)
+
+    # Frame 3: WHITE 0x155, then two writes between rows 4 and 5 and a frame
+    # start one edge before the guard passes
+    image = scene(s.rng, 8, 64, "random")
+    rows = blanking()
+    rows[4] = HB_MIN
+    writes = [(ADDRESS_WHITE, 100), (ADDRESS_WHITE, 1023)]
+    starts, period, end = s.frame(image, end + 3, rows, packets={4: writes})
+    early = starts[4] + 16 + HB_MIN - 1
+    s.beats[early] = Beat(1, 1, 1, 1, int(s.rng.integers(0, 1 << 40)))
+    s.expect(starts[0], "frame_start", cfa=2, white=0x155)
+    s.expect(early, "row_drop", reason="guard", sof=1)
+    s.expect(starts[5], "row_start", row=5)
+    s.after(require_visible, starts[0], list(range(8)), 0)
+    s.after(require_visible, starts[0], list(range(1, 8)), model.PIXEL_MAX)
+
+    # Frame 4: back to back, WHITE 1023 from the last of the two writes
+    image = scene(s.rng, 8, 64, "extreme")
+    starts, period, end = s.frame(image, end, blanking())
+    s.expect(starts[0], "frame_start", white=1023)
+    s.after(require_visible, starts[0], list(range(8)), 100)
+
+    # Frame 5: WHITE 200, a write between rows 2 and 3, then a reset in row 5
+    low, later = 200, 500
+    groups = 16
+    s.idle_until(starts[7] + groups + 8)
+    s.configure(groups, 8, 1, random_similarity(s.rng))
+    s.packet([(ADDRESS_WHITE, low)])
+    image = scene(s.rng, 8, 4 * groups, "random")
+    period = groups + HB_MIN + 4
+    t0 = end + 5
+    starts = [t0 + period * r for r in range(8)]
+    k = starts[5] + 7
+    m = k + model.RESET_MIN
+    for r, start in enumerate(starts):
+        if start >= m + model.RESET_RECOVERY + period:
+            break
+        s.row(image[r], start, sof=(r == 0))
+        if start < k + model.RESET_RECOVERY:
+            s.expect(start, "frame_start" if r == 0 else "row_start")
+        else:
+            s.expect(start, "row_drop", reason="outside frame")
+        if r == 2:
+            s.idle(2)
+            s.expect(s.edge + 1, "write", address=ADDRESS_WHITE, value=later)
+            s.packet([(ADDRESS_WHITE, later)])
+    s.expect(t0, "frame_start", white=low)
+    s.after(require_visible, t0, [0], later)
+    s.hold_reset(k)
+
+    # Frame 6: after the release, WIDTH and HEIGHT alone, so WHITE is 1023 again
+    s.idle_until(max(s.edge, m + model.RESET_RECOVERY) + 2)
+    s.packet([(ADDRESS_WIDTH, 20), (ADDRESS_HEIGHT, 8)])
+    image = scene(s.rng, 8, 80, "random")
+    starts, period, end = s.frame(image, s.edge + 2, blanking())
+    s.expect(starts[0], "frame_start", width=20, cfa=0, white=1023)
+    s.default_table.append(starts[0])
+    for other in (low, later):
+        s.after(require_visible, starts[0], list(range(8)), other)
+    s.idle_until(end)
+    return s
+
+
 BUILDERS = {
     "workload": run_workload,
     "borders": run_borders,
@@ -917,6 +1089,7 @@ BUILDERS = {
     "reset_flush": run_reset_flush,
     "reset_release": run_reset_release,
     "reset_start": run_reset_start,
+    "white_level": run_white_level,
 }
 
 
@@ -930,14 +1103,17 @@ def generate(name, folder):
     check_reset_length(stimulus)
     result = model.simulate(stimulus.beats)
     check_events(stimulus, result)
+    for check, arguments in stimulus.checks:
+        check(name, result, *arguments)
     budget = EDGE_BUDGET.get(name, EDGE_BUDGET_OTHER)
     if result.edges > budget:
         raise AssertionError("%s: %d edges over the budget of %d" % (name, result.edges, budget))
 
+    heading = model.GENERATED_LINE
     model.write_hex(os.path.join(folder, name + ".stim.hex"),
-                    (model.pack_stimulus(beat) for beat in stimulus.beats))
+                    (model.pack_stimulus(beat) for beat in stimulus.beats), heading)
     model.write_hex(os.path.join(folder, name + ".expect.hex"),
-                    (int(word) for word in model.expect_words(result)))
+                    (int(word) for word in model.expect_words(result)), heading)
 
     statistics = {}
     for frame in result.frames:

@@ -46,6 +46,9 @@ ADDRESS_HEIGHT = 0x02
 ADDRESS_CFA = 0x03
 ADDRESS_SIM_LO = 0x04
 ADDRESS_SIM_HI = 0x05
+ADDRESS_WHITE = 0x06
+
+WHITE_DEFAULT = PIXEL_MAX
 
 DEFAULT_SIMILARITY = (15, 14, 13, 12, 10, 8, 6, 5, 4, 3, 2, 2, 1, 1, 0, 0)
 
@@ -184,19 +187,21 @@ def chroma_weighted(centre_guide, samples, similarity):
     return min(max(accumulator >> 17, 0), PIXEL_MAX)
 
 
-def chroma_site(raw_at, guide_at, y, x, cfa, similarity):
+def chroma_site(raw_at, guide_at, y, x, cfa, similarity, white=WHITE_DEFAULT):
     phase_y, phase_x = colour_phase(y, x, cfa)
     mode = chroma_mode(phase_y, phase_x)
     if mode == MODE_PASS:
-        return raw_at(y, x)
-    if mode == MODE_GREEN:
-        return (guide_at(y, x) + 2) >> 2
-    samples = [(raw_at(y + dy, x + dx), guide_at(y + dy, x + dx))
-               for dy, dx in sample_offsets(phase_y, phase_x)]
-    return chroma_weighted(guide_at(y, x), samples, similarity)
+        value = raw_at(y, x)
+    elif mode == MODE_GREEN:
+        value = (guide_at(y, x) + 2) >> 2
+    else:
+        samples = [(raw_at(y + dy, x + dx), guide_at(y + dy, x + dx))
+                   for dy, dx in sample_offsets(phase_y, phase_x)]
+        value = chroma_weighted(guide_at(y, x), samples, similarity)
+    return min(value, white)
 
 
-def remosaic_reference(raw, cfa=0, similarity=DEFAULT_SIMILARITY):
+def remosaic_reference(raw, cfa=0, similarity=DEFAULT_SIMILARITY, white=WHITE_DEFAULT):
     """Site-by-site model of a whole frame, used to cross-check the row model."""
     height, width = raw.shape
 
@@ -214,7 +219,7 @@ def remosaic_reference(raw, cfa=0, similarity=DEFAULT_SIMILARITY):
     out = np.zeros((height, width), dtype=np.int64)
     for y in range(height):
         for x in range(width):
-            out[y, x] = chroma_site(raw_at, guide_at, y, x, cfa, similarity)
+            out[y, x] = chroma_site(raw_at, guide_at, y, x, cfa, similarity, white)
     return guide, out
 
 
@@ -225,11 +230,12 @@ def remosaic_reference(raw, cfa=0, similarity=DEFAULT_SIMILARITY):
 class FrameImage:
     """Raw rows of one frame, with guide and output rows computed on demand."""
 
-    def __init__(self, width, height, cfa=0, similarity=DEFAULT_SIMILARITY):
+    def __init__(self, width, height, cfa=0, similarity=DEFAULT_SIMILARITY, white=WHITE_DEFAULT):
         self.width = width
         self.height = height
         self.cfa = cfa
         self.similarity = np.array(similarity, dtype=np.int64)
+        self.white = white
         self.rows = {}
         self.guide_rows = {}
         self.output_rows = {}
@@ -238,7 +244,8 @@ class FrameImage:
         self.column_map = np.where(column < 0, 2, np.where(column >= width, width - 3, column))
         self.columns = np.arange(width)
         self.statistics = {"weighted": 0, "zero_weight": 0, "clamp_low": 0,
-                           "clamp_high": 0, "flat_guide": 0}
+                           "clamp_high": 0, "flat_guide": 0, "clip_pass": 0,
+                           "clip_green": 0, "clip_weighted": 0}
 
     def set_row(self, y, pixels):
         self.rows[y] = np.asarray(pixels, dtype=np.int64)
@@ -330,6 +337,13 @@ class FrameImage:
             self.statistics["clamp_low"] += int(np.count_nonzero(value < 0))
             self.statistics["clamp_high"] += int(np.count_nonzero(value > PIXEL_MAX))
 
+        # White-level clip, after the clamp
+        for column_phase in range(4):
+            mode = chroma_mode(phase_y, column_phase)
+            above = out[phase_x == column_phase] > self.white
+            self.statistics["clip_" + mode] += int(np.count_nonzero(above))
+        out = np.minimum(out, self.white)
+
         self.output_rows[y] = out
         return out
 
@@ -342,9 +356,9 @@ def guide_frame(raw, cfa=0):
     return np.array([image.guide_row(y) for y in range(height)])
 
 
-def remosaic(raw, cfa=0, similarity=DEFAULT_SIMILARITY):
+def remosaic(raw, cfa=0, similarity=DEFAULT_SIMILARITY, white=WHITE_DEFAULT):
     height, width = raw.shape
-    image = FrameImage(width, height, cfa, similarity)
+    image = FrameImage(width, height, cfa, similarity, white)
     for y in range(height):
         image.set_row(y, raw[y])
     return np.array([image.output_row(y) for y in range(height)])
@@ -361,6 +375,7 @@ class Registers:
     cfa: int = 0
     sim_lo: int = registers_from_similarity(DEFAULT_SIMILARITY)[0]
     sim_hi: int = registers_from_similarity(DEFAULT_SIMILARITY)[1]
+    white: int = WHITE_DEFAULT
 
     def write(self, address, value):
         if address == ADDRESS_WIDTH:
@@ -373,12 +388,14 @@ class Registers:
             self.sim_lo = value & 0xFFFFFFFF
         elif address == ADDRESS_SIM_HI:
             self.sim_hi = value & 0xFFFFFFFF
+        elif address == ADDRESS_WHITE:
+            self.white = value & PIXEL_MAX
         else:
             return False
         return True
 
     def copy(self):
-        return Registers(self.width, self.height, self.cfa, self.sim_lo, self.sim_hi)
+        return Registers(self.width, self.height, self.cfa, self.sim_lo, self.sim_hi, self.white)
 
     @property
     def similarity(self):
@@ -490,11 +507,12 @@ class StreamModel:
                 self.log(edge, "abandon", frame=self.frame.number, state="frame")
             self.active = self.shadow.copy()
             config = self.active
-            image = FrameImage(config.width * LANES, config.height, config.cfa, config.similarity)
+            image = FrameImage(config.width * LANES, config.height, config.cfa, config.similarity,
+                               config.white)
             self.frame = Frame(len(self.frames), edge, config, image)
             self.frames.append(self.frame)
             self.log(edge, "frame_start", frame=self.frame.number, width=config.width,
-                     height=config.height, cfa=config.cfa)
+                     height=config.height, cfa=config.cfa, white=config.white)
             self.start_row(edge, 0, False)
             return
         frame = self.frame
@@ -627,9 +645,9 @@ def expect_words(result):
             | (result.sol << 41) | result.data)
 
 
-def write_hex(path, words):
+def write_hex(path, words, heading=GENERATED_LINE):
     with open(path, "w") as handle:
-        handle.write(GENERATED_LINE + "\n")
+        handle.write(heading + "\n")
         for word in words:
             handle.write("%012x\n" % word)
         handle.write("%012x\n" % END_MARKER)

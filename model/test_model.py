@@ -14,10 +14,11 @@ import gen_cases
 import launceston_model as model
 import numpy as np
 from launceston_model import (ADDRESS_CFA, ADDRESS_HEIGHT, ADDRESS_SIM_HI, ADDRESS_SIM_LO,
-                              ADDRESS_WIDTH, BLUE, GREEN, RED, Beat)
+                              ADDRESS_WHITE, ADDRESS_WIDTH, BLUE, GREEN, RED, Beat)
 
+# A patched copy of the model stands outside the project, so it is given the cases by MODEL_CASES
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASES = os.path.join(ROOT, "tests", "cases")
+CASES = os.environ.get("MODEL_CASES", os.path.join(ROOT, "tests", "cases"))
 
 
 class GuideFormula(unittest.TestCase):
@@ -149,11 +150,14 @@ class Tables(unittest.TestCase):
                  (ADDRESS_HEIGHT, 0, "height", 8), (ADDRESS_HEIGHT, 11, "height", 8),
                  (ADDRESS_HEIGHT, 13, "height", 12), (ADDRESS_HEIGHT, 16383, "height", 16380),
                  (ADDRESS_HEIGHT, 0x4000 | 20, "height", 20), (ADDRESS_CFA, 7, "cfa", 3),
-                 (ADDRESS_SIM_LO, 0x12345678, "sim_lo", 0x12345678)]
+                 (ADDRESS_SIM_LO, 0x12345678, "sim_lo", 0x12345678),
+                 (ADDRESS_WHITE, 0, "white", 0), (ADDRESS_WHITE, 1023, "white", 1023),
+                 (ADDRESS_WHITE, 0x400, "white", 0), (ADDRESS_WHITE, 0xFFFFFD55, "white", 0x155)]
         for address, value, name, stored in cases:
             self.assertTrue(registers.write(address, value))
             self.assertEqual(getattr(registers, name), stored, (address, value))
-        self.assertFalse(registers.write(0x06, 1))
+        self.assertFalse(registers.write(0x07, 1))
+        self.assertFalse(registers.write(0x0E, 1))
         self.assertFalse(registers.write(0x00, 1))
 
 
@@ -353,7 +357,73 @@ class StreamCase(unittest.TestCase):
         beats.extend(Beat(1) for _ in range(10))
         result = model.simulate(beats)
         starts = [d for e, kind, d in result.events if kind == "frame_start"]
-        self.assertEqual(starts, [{"frame": 0, "width": 2040, "height": 6144, "cfa": 2}])
+        self.assertEqual(starts, [{"frame": 0, "width": 2040, "height": 6144, "cfa": 2, "white": 1023}])
+
+
+def put_packet(beats, edge, writes):
+    beats[edge] = Beat(1, 1, 1, 0, (0xA5 << 32) | len(writes))
+    for i, (address, value) in enumerate(writes):
+        beats[edge + 1 + i] = Beat(1, 1, 0, 0, (address << 32) | value)
+
+
+class WhiteLevel(unittest.TestCase):
+
+    def setUp(self):
+        rng = np.random.default_rng(14)
+        self.raw = rng.integers(0, 1024, (8, 64))
+
+    def test_default(self):
+        self.assertEqual(model.Registers().white, 1023)
+        registers = model.Registers()
+        registers.write(ADDRESS_WHITE, 321)
+        self.assertEqual(registers.copy().white, 321)
+
+    def test_clip_in_every_mode(self):
+        # Every mode has outputs above 700 before the clip, and none after it
+        for cfa in range(4):
+            full = model.remosaic(self.raw, cfa)
+            clipped = model.remosaic(self.raw, cfa, white=700)
+            self.assertTrue(np.array_equal(clipped, np.minimum(full, 700)))
+            modes = {model.chroma_mode(*model.colour_phase(y, x, cfa))
+                     for y, x in zip(*np.nonzero(full > 700))}
+            self.assertEqual(modes, {model.MODE_PASS, model.MODE_GREEN, model.MODE_WEIGHTED})
+
+    def test_clip_at_the_limits(self):
+        self.assertEqual(int(model.remosaic(self.raw, 0, white=0).max()), 0)
+        self.assertTrue(np.array_equal(model.remosaic(self.raw, 1, white=1023), model.remosaic(self.raw, 1)))
+
+    def test_vectorized_equals_site_formulas(self):
+        for cfa, white in ((0, 0), (1, 300), (2, 1022), (3, 1023)):
+            guide, out = model.remosaic_reference(self.raw, cfa, white=white)
+            self.assertTrue(np.array_equal(model.remosaic(self.raw, cfa, white=white), out))
+
+    def test_write_waits_for_frame_start(self):
+        # 500 is written before the frame start and loaded by it, 100 between rows 2 and 3 stays in
+        # the shadow copy while the frame and its flush run with 500
+        beats, starts = small_frame_stimulus(self.raw)
+        put_packet(beats, 14, [(ADDRESS_WHITE, 500)])
+        put_packet(beats, starts[2] + 20, [(ADDRESS_WHITE, 100)])
+        engine = model.StreamModel()
+        result = engine.run(beats)
+        self.assertEqual(result.frames[0].config.white, 500)
+        self.assertEqual(engine.shadow.white, 100)
+        out = np.minimum(model.remosaic(self.raw, 0), 500)
+        row_starts = starts + [starts[-1] + 48 * k for k in range(1, 5)]
+        for y in range(8):
+            begin = row_starts[y + 4] + model.LATENCY
+            words = [sum(int(out[y, 4 * g + lane]) << (10 * lane) for lane in range(4))
+                     for g in range(16)]
+            self.assertEqual(list(result.data[begin:begin + 16]), words)
+
+    def test_reset_loads_the_default(self):
+        beats, starts = small_frame_stimulus(self.raw)
+        put_packet(beats, 14, [(ADDRESS_WHITE, 500)])
+        put_packet(beats, starts[2] + 20, [(ADDRESS_WHITE, 100)])
+        for edge in range(starts[5] + 6, starts[5] + 6 + model.RESET_MIN):
+            beats[edge].rst_n = 0
+        engine = model.StreamModel()
+        engine.run(beats)
+        self.assertEqual((engine.shadow.white, engine.active.white), (1023, 1023))
 
 
 class CaseFiles(unittest.TestCase):

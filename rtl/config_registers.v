@@ -15,7 +15,8 @@ module config_registers (
   output            shadow_cfa_row,
   output reg [11:0] active_width,
   output reg        active_cfa_column,
-  output reg [63:0] active_similarity
+  output reg [63:0] active_similarity,
+  output reg [9:0]  active_white
 );
 
   localparam ADDRESS_WIDTH  = 8'h01;
@@ -23,14 +24,17 @@ module config_registers (
   localparam ADDRESS_CFA    = 8'h03;
   localparam ADDRESS_SIM_LO = 8'h04;
   localparam ADDRESS_SIM_HI = 8'h05;
+  localparam ADDRESS_WHITE  = 8'h06;
 
   localparam DEFAULT_WIDTH      = 12'd2040;
   localparam DEFAULT_HEIGHT     = 14'd6144;
   localparam DEFAULT_CFA        = 2'd0;
   localparam DEFAULT_SIMILARITY = 64'h0011_2234_568A_CDEF;
+  localparam DEFAULT_WHITE      = 10'd1023;
 
   reg [1:0]  shadow_cfa;
   reg [63:0] shadow_similarity;
+  reg [9:0]  shadow_white;
 
   assign shadow_cfa_row = shadow_cfa[1];
 
@@ -52,6 +56,7 @@ module config_registers (
       shadow_height     <= DEFAULT_HEIGHT;
       shadow_cfa        <= DEFAULT_CFA;
       shadow_similarity <= DEFAULT_SIMILARITY;
+      shadow_white      <= DEFAULT_WHITE;
     end else if (write_enable) begin
       if (write_address == ADDRESS_WIDTH)
         shadow_width <= width_clamped;
@@ -63,21 +68,25 @@ module config_registers (
         shadow_similarity[31:0] <= write_data;
       if (write_address == ADDRESS_SIM_HI)
         shadow_similarity[63:32] <= write_data;
+      if (write_address == ADDRESS_WHITE)
+        shadow_white <= write_data[9:0];
     end
   end
 
   // Active registers
   // The row engine takes the height and the CFA row origin straight from the
-  // shadow registers at the frame start, so only these three are kept here.
+  // shadow registers at the frame start, so only these four are kept here.
   always @(posedge clk) begin
     if (reset) begin
       active_width      <= DEFAULT_WIDTH;
       active_cfa_column <= DEFAULT_CFA[0];
       active_similarity <= DEFAULT_SIMILARITY;
+      active_white      <= DEFAULT_WHITE;
     end else if (frame_load) begin
       active_width      <= shadow_width;
       active_cfa_column <= shadow_cfa[0];
       active_similarity <= shadow_similarity;
+      active_white      <= shadow_white;
     end
   end
 

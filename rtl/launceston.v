@@ -101,6 +101,7 @@ module launceston (
   wire [11:0] active_width;
   wire        active_cfa_column;
   wire [63:0] active_similarity;
+  wire [9:0]  active_white;
 
   config_registers configuration (
     .clk               (pix_clk),
@@ -114,7 +115,8 @@ module launceston (
     .shadow_cfa_row    (shadow_cfa_row),
     .active_width      (active_width),
     .active_cfa_column (active_cfa_column),
-    .active_similarity (active_similarity)
+    .active_similarity (active_similarity),
+    .active_white      (active_white)
   );
 
   wire        stream_valid;
@@ -338,6 +340,7 @@ module launceston (
     .pixel_data       (pixel_data),
     .output_row       (output_row),
     .output_first_row (output_first_row),
+    .white_level      (active_white),
     .out_valid        (out_valid),
     .out_sof          (out_sof),
     .out_sol          (out_sol),

@@ -13,6 +13,7 @@ module output_stage #(
   input      [39:0] pixel_data,
   input             output_row,
   input             output_first_row,
+  input      [9:0]  white_level,
   output reg        out_valid,
   output reg        out_sof,
   output reg        out_sol,
@@ -37,14 +38,30 @@ module output_stage #(
   assign stage_first[0]   = pixel_valid & ~pixel_seen;
   assign stage_data[39:0] = pixel_data;
 
+  // White-level clip
+  // It sits before the second delay stage, whose input had no logic, so no
+  // edge is added and the port registers still drive their pins directly.
+  localparam CLIP_STAGE = 2;
+
+  wire [39:0] clipped_data;
+
+  genvar pixel;
+  generate
+    for (pixel = 0; pixel < 4; pixel = pixel + 1) begin : clip
+      wire [9:0] value = stage_data[40*(CLIP_STAGE-1) + 10*pixel +: 10];
+      assign clipped_data[10*pixel +: 10] = (value > white_level) ? white_level : value;
+    end
+  endgenerate
+
   // Delay stages towards the south edge
   genvar stage;
   generate
     for (stage = 1; stage <= DEPTH; stage = stage + 1) begin : delay
-      reg        valid;
-      reg        first;
-      reg [39:0] data;
-      wire       data_clk;
+      reg         valid;
+      reg         first;
+      reg  [39:0] data;
+      wire [39:0] data_next;
+      wire        data_clk;
 
       always @(posedge clk) begin
         if (reset) begin
@@ -56,10 +73,16 @@ module output_stage #(
         end
       end
 
+      if (stage == CLIP_STAGE) begin : clipped
+        assign data_next = clipped_data;
+      end else begin : passed
+        assign data_next = stage_data[40*(stage-1) +: 40];
+      end
+
       clock_gate gate (.clk(clk), .enable(stage_valid[stage-1]), .test_enable(test_enable), .gated_clk(data_clk));
 
       always @(posedge data_clk)
-        data <= stage_data[40*(stage-1) +: 40];
+        data <= data_next;
 
       assign stage_valid[stage]         = valid;
       assign stage_first[stage]         = first;
