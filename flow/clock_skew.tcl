@@ -6,13 +6,17 @@
 # Arrival at one scene
 # A register's clock arrival is taken midway between its early and late edge,
 # as the port budgets count it.
-proc clock_arrival {pin scene} {
+proc clock_edges {pin scene} {
     global clock_port
-    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
     if {![regexp "\\($clock_port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         error "no rising clock arrival at [get_full_name $pin]"
     }
-    return [expr {($early + $late) / 2.0}]
+    return [list $early $late]
+}
+
+proc clock_arrival {pin scene} {
+    return [expr {[tcl::mathop::+ {*}[clock_edges $pin $scene]] / 2.0}]
 }
 
 proc mean_arrival {pins scene} {

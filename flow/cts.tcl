@@ -111,9 +111,10 @@ proc sta_pin {iterm} {
 }
 
 # Propagated clocks
-# The constraints are read again behind the tree, so that the port budgets
-# count from the mean arrival at the registers.
+# The constraints are read again behind the tree, on its estimated wires, so
+# that the port budgets count from the mean arrival at the registers.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 

@@ -15,7 +15,7 @@ PNR_NETLIST  ?= $(SYNTH_NETLIST)
 PNR_SDC      ?= $(FUNC_SDC)
 OPENROAD     ?= openroad
 
-FLOW_COMMON  := flow/settings.tcl flow/setup.tcl tools/pnr.mk flow/flow.mk $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+FLOW_COMMON  := flow/settings.tcl flow/setup.tcl flow/clock_skew.tcl tools/pnr.mk flow/flow.mk $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 layout_environment = FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) \
     FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC="$(PNR_SDC)" FLOW_RESULTS=$(PNR_DIR) FLOW_REPORTS=$(PNR_REPORTS)
@@ -63,7 +63,7 @@ place-run:
 # Clock tree and timing repair
 # ------------------------------------------------------------------------------
 # From the clock tree on, both corners and both modes are timed together.
-LATE_COMMON  := flow/clock_skew.tcl flow/reports.tcl flow/hold_mend.tcl $(SHIFT_SDC)
+LATE_COMMON  := flow/reports.tcl flow/hold_mend.tcl $(SHIFT_SDC)
 
 late_environment = FLOW_CORNERS="slow fast" FLOW_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)"
 

@@ -72,17 +72,106 @@ if {[info exists ::env(FLOW_DB_IN)]} {
 # the functional and the scan shift mode are timed side by side, each at
 # every corner, so that every repair sees hold in shift as well.
 set timing_modes [expr {[info exists ::env(FLOW_MODES)] ? $::env(FLOW_MODES) : {}}]
-proc read_constraints {} {
-    global timing_modes timing_corners corner_libraries
-    if {![llength $timing_modes]} {
-        foreach sdc $::env(FLOW_SDC) {
-            read_sdc $sdc
-        }
-        return
+source [file join [file dirname [info script]] clock_skew.tcl]
+
+# Output budgets as numbers
+# This timer reads an output budget that counts from a reference pin 31 to
+# 46 ps harsher than sign-off, and input budgets within 0.4 ps of it. Once
+# the tree stands, the flow's copy of each mode's constraints gives every
+# output delay as a number instead: the budget less the late clock arrival,
+# at the mode's slowest scene, of the register nearest the mean arrival for
+# setup, and less the early one at its fastest scene for hold, as sign-off
+# counts them at those corners. Setup at the fast corner and hold at the
+# slow one then read more slack than sign-off, where neither binds.
+set port_arrivals [dict create]
+
+proc flow_constraints {mode sdc} {
+    global port_arrivals
+    lassign {0.0 0.0} late early
+    if {[dict exists $port_arrivals $mode]} {
+        lassign [dict get $port_arrivals $mode] late early
     }
+    set file [open $sdc r]
+    set text [read $file]
+    close $file
+    set pattern {set_output_delay\s+\{\*\}\$outside\s+-(max|min)\s+([-0-9.]+)}
+    set result ""
+    set start 0
+    set count 0
+    while {[regexp -start $start -indices $pattern $text all side budget]} {
+        set arrival [expr {[string range $text {*}$side] eq "max" ? $late : $early}]
+        set delay [expr {[string range $text {*}$budget] - $arrival}]
+        set command [string range $text [lindex $all 0] [expr {[lindex $side 0] - 2}]]
+        append result [string range $text $start [expr {[lindex $all 0] - 1}]] \
+            [string map [list "{*}\$outside" "-clock \[lindex \$outside 1\]"] $command] \
+            "-[string range $text {*}$side] " [format %.3f $delay]
+        set start [expr {[lindex $budget 1] + 1}]
+        incr count
+    }
+    append result [string range $text $start end]
+    if {!$count} {
+        error "flow_constraints: $sdc sets no output delay from \$outside"
+    }
+    set copy [file join $::env(FLOW_REPORTS) flow_${mode}.sdc]
+    set file [open $copy w]
+    puts -nonewline $file $result
+    close $file
+    return $copy
+}
+
+# Late and early clock arrival of the register nearest the mean, at the
+# slowest and the fastest scene of a mode. The registers are the tree's
+# rising-edge sinks, macros and clock gates left out, and ties go to the
+# first name, as sign-off's constraint helper chooses them.
+proc measure_port_arrivals {mode scenes} {
+    global port_arrivals clock_port
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock_port] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set clock_outputs [lmap out [get_pins -of_objects $cell -filter "direction == output"] {
+            get_property $out is_clock
+        }]
+        if {1 in $clock_outputs || "true" in $clock_outputs} {
+            continue
+        }
+        lappend pins [list [get_full_name $pin] $pin]
+    }
+    set pins [lsort -index 0 $pins]
+    set lates {}
+    set earlies {}
+    foreach scene $scenes {
+        set edges [lmap entry $pins {clock_edges [lindex $entry 1] $scene}]
+        set sum 0.0
+        foreach pair $edges {
+            set sum [expr {$sum + [tcl::mathop::+ {*}$pair] / 2.0}]
+        }
+        set mean [expr {$sum / [llength $edges]}]
+        set nearest 0
+        set offset inf
+        for {set index 0} {$index < [llength $edges]} {incr index} {
+            set distance [expr {abs([tcl::mathop::+ {*}[lindex $edges $index]] / 2.0 - $mean)}]
+            if {$distance < $offset} {
+                set offset $distance
+                set nearest $index
+            }
+        }
+        lassign [lindex $edges $nearest] early late
+        puts [format "port budgets %s %s: %d registers, mean %.3f, reference %s early %.3f late %.3f" \
+            $mode $scene [llength $pins] $mean [lindex $pins $nearest 0] $early $late]
+        lappend lates $late
+        lappend earlies $early
+    }
+    dict set port_arrivals $mode [list [tcl::mathfunc::max {*}$lates] [tcl::mathfunc::min {*}$earlies]]
+}
+
+proc read_mode_constraints {} {
+    global timing_modes timing_corners corner_libraries
     set first_mode [lindex $timing_modes 0]
     foreach {mode sdc} $timing_modes {
-        read_sdc -mode $mode $sdc
+        read_sdc -mode $mode [flow_constraints $mode $sdc]
         if {$mode ne $first_mode && ![llength [get_scenes -modes $mode]]} {
             foreach name $timing_corners {
                 define_scene ${mode}_$name -mode $mode -liberty [dict get $corner_libraries $name]
@@ -90,6 +179,23 @@ proc read_constraints {} {
         }
     }
     set_mode $first_mode
+}
+
+proc read_constraints {} {
+    global timing_modes
+    if {![llength $timing_modes]} {
+        foreach sdc $::env(FLOW_SDC) {
+            read_sdc $sdc
+        }
+        return
+    }
+    read_mode_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach {mode sdc} $timing_modes {
+            measure_port_arrivals $mode [lmap scene [get_scenes -modes $mode] {get_name $scene}]
+        }
+        read_mode_constraints
+    }
 }
 read_constraints
 

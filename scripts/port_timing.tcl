@@ -3,11 +3,12 @@
 # Port budgets as the layout flow's own sessions time them
 # ==============================================================================
 # Reads the final database and the extraction that FLOW_ROUTED_SPEF names in
-# a session started as the flow's stages start theirs, at the one corner
-# that FLOW_CORNER names, with the functional constraints, and prints the
-# worst setup and hold slack of each interface, the worst arrival at each
-# pd_out bit, and the full path of pd_out[0]. It judges nothing; make
-# views-timing gives the same figures in a session of sign-off's kind.
+# a session started as the flow's late stages start theirs, both corners and
+# both modes loaded, and writes the worst slack of each interface in
+# functional mode to PORT_FIGURES_DIR: setup and hold at the slow scene to
+# func_SS_flow.txt, at the fast scene to func_FF_flow.txt, in the form that
+# make views-timing writes. It also prints the worst arrival at each pd_out
+# bit and the full path of pd_out[0].
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -21,32 +22,41 @@ set interfaces {
     bus_in      from {pd_in[*]}
     bus_out     to   {pd_out[*]}
     scan_in     from {scan_in[*]}
+    scan_enable from {scan_en}
     scan_out    to   {scan_out[*]}
 }
-proc worst_of {direction ports side} {
+
+proc worst_of {scene arguments side} {
     set worst none
-    foreach end [find_timing_paths -$direction [get_ports $ports] -path_delay $side \
+    foreach end [find_timing_paths {*}$arguments -path_delay $side -scenes $scene \
         -group_path_count 1 -endpoint_path_count 1] {
         set slack [get_property $end slack]
         if {$worst eq "none" || $slack < $worst} {
             set worst $slack
         }
     }
-    return $worst
+    return [expr {$worst eq "none" ? "none" : [format %.3f $worst]}]
 }
-foreach {check side} {setup max hold min} {
-    puts [format "port_timing: %s all %.3f" $check [worst_slack -$side]]
-    foreach {interface direction ports} $interfaces {
-        set worst [worst_of $direction $ports $side]
-        if {$worst ne "none"} {
-            set worst [format %.3f $worst]
+
+# Figures by scene
+set scenes [lmap scene [get_scenes -modes func] {get_name $scene}]
+foreach scene $scenes corner {SS FF} {
+    set path [file join $::env(PORT_FIGURES_DIR) func_${corner}_flow.txt]
+    set figures [open $path w]
+    puts $figures "sdc [file join $::env(FLOW_REPORTS) flow_func.sdc] scene $scene"
+    foreach {check side} {setup max hold min} {
+        puts $figures "$check all [worst_of $scene {} $side]"
+        foreach {interface direction ports} $interfaces {
+            puts $figures "$check $interface [worst_of $scene [list -$direction [get_ports $ports]] $side]"
         }
-        puts "port_timing: $check $interface $worst"
     }
+    close $figures
+    puts "port_timing: wrote $path"
 }
+
 foreach port [get_ports pd_out*] {
-    set end [find_timing_paths -path_delay max -to $port]
+    set end [find_timing_paths -path_delay max -to $port -scenes [lindex $scenes 0]]
     puts [format "port_timing: arrival %s %.1f" [get_full_name $port] [get_property $end arrival]]
 }
-report_checks -path_delay max -to [get_ports {pd_out[0]}] -format full_clock_expanded \
+report_checks -path_delay max -to [get_ports {pd_out[0]}] -scenes [lindex $scenes 0] -format full_clock_expanded \
     -fields {cap slew fanout input_pins} -digits 1
