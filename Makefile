@@ -185,7 +185,7 @@ report-layout:
 
 report-SS_shift report-FF_func report-FF_shift: report-%: report-layout
 	$(report_environment) REPORT_CORNER=$(word 1,$(subst _, ,$*)) REPORT_MODE=$(word 2,$(subst _, ,$*)) \
-	    REPORT_SDC=constraints/launceston_$(word 2,$(subst _, ,$*)).sdc \
+	    REPORT_SDC=$(if $(filter func,$(word 2,$(subst _, ,$*))),$(FUNC_SDC),$(SHIFT_SDC)) \
 	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/flow_reports.tcl > $(REPORT_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(REPORT_DIR)/$*.log; exit 1; }
 
@@ -210,16 +210,46 @@ net-report:
 	    $(call layout_run,scripts/net_report.tcl,build/pnr/reports/net_report.txt)
 	grep "^net_report\|slack" build/pnr/reports/net_report.txt
 
-# Port budgets and the pd_out arrivals of the final layout as the flow's own
-# sessions time them, at one corner (make port-timing PORT_CORNER=SS or FF).
-# It judges nothing.
-PORT_CORNER ?= SS
+# Port budgets of the final layout as the flow's own late sessions time them,
+# both corners and modes loaded, with the worst slack of each interface in
+# PORT_DIR as views-timing writes it. flow-timing holds setup at SS and hold
+# at FF to views-timing's session of sign-off's kind, within 1 ps.
+PORT_DB   ?= $(FINAL_DB)
+PORT_SPEF ?= build/pnr/launceston.final.spef
+PORT_DIR  ?= build/pnr/reports/port_timing
+
 port-timing:
-	@test -f $(FINAL_DB) || { echo "port-timing: $(FINAL_DB) is missing"; exit 1; }
-	$(layout_environment) FLOW_CORNER=$(PORT_CORNER) FLOW_DB_IN=$(FINAL_DB) \
-	    FLOW_ROUTED_SPEF=build/pnr/launceston.final.spef \
-	    $(call layout_run,scripts/port_timing.tcl,build/pnr/reports/port_timing_$(PORT_CORNER).txt)
-	grep "^port_timing: \\(setup\\|hold\\)" build/pnr/reports/port_timing_$(PORT_CORNER).txt
+	@test -f $(PORT_DB) || { echo "port-timing: $(PORT_DB) is missing"; exit 1; }
+	rm -rf $(PORT_DIR)
+	mkdir -p $(PORT_DIR)
+	$(layout_environment) $(late_environment) FLOW_REPORTS=$(PORT_DIR) FLOW_DB_IN=$(PORT_DB) \
+	    FLOW_ROUTED_SPEF=$(PORT_SPEF) FLOW_EXTRACTOR=$(OPENROAD) PORT_FIGURES_DIR=$(PORT_DIR) \
+	    $(call layout_run,scripts/port_timing.tcl,$(PORT_DIR)/port_timing.log)
+	grep "^port budgets" $(PORT_DIR)/port_timing.log
+
+# views-timing's figures of the flow's grade
+FLOW_TIMING_SIGNOFF_KIND ?= $(VIEWS_TIMING_DIR)/1600_func
+
+flow-timing: port-timing
+	python3 scripts/views_compare.py flow $(PORT_DIR)/func_SS_flow.txt $(FLOW_TIMING_SIGNOFF_KIND)_SS_project.txt \
+	    $(PORT_DIR)/func_FF_flow.txt $(FLOW_TIMING_SIGNOFF_KIND)_FF_project.txt
+
+# The comparison must fail on the flow's session with the phase-detect output
+# budget raised from 330 to 332 ps.
+FLOW_TIMING_BAD := build/pnr/reports/port_timing_bad
+
+flow-timing-bad:
+	rm -rf $(FLOW_TIMING_BAD)
+	mkdir -p $(FLOW_TIMING_BAD)
+	sed 's/-max 330\.0 \[get_ports {pd_out/-max 332.0 [get_ports {pd_out/' $(FUNC_SDC) > $(FLOW_TIMING_BAD)/func.sdc
+	grep -q -- "-max 332.0 \[get_ports {pd_out" $(FLOW_TIMING_BAD)/func.sdc || { echo "flow-timing-bad: no budget changed"; exit 1; }
+	$(MAKE) --no-print-directory port-timing FUNC_SDC=$(FLOW_TIMING_BAD)/func.sdc PORT_DIR=$(FLOW_TIMING_BAD)/session
+	status=0; python3 scripts/views_compare.py flow $(FLOW_TIMING_BAD)/session/func_SS_flow.txt \
+	    $(FLOW_TIMING_SIGNOFF_KIND)_SS_project.txt $(FLOW_TIMING_BAD)/session/func_FF_flow.txt \
+	    $(FLOW_TIMING_SIGNOFF_KIND)_FF_project.txt > $(FLOW_TIMING_BAD)/compare.log || status=$$?; \
+	cat $(FLOW_TIMING_BAD)/compare.log; \
+	test $$status -eq 1 && grep -q "^FAIL bus_out setup:" $(FLOW_TIMING_BAD)/compare.log \
+	    && echo "flow-timing-bad: the comparison failed as it must"
 
 check-flow:
 	status=0; $(MAKE) --no-print-directory -j $(THREADS) $(addprefix report-,$(REPORT_SESSIONS)) || status=$$?; \
@@ -267,9 +297,10 @@ feed-points:
 # Each timing view is written in a session of its own mode and corner, from
 # constraints without the driving cells of the inputs. The shift views leave
 # scan_en free, so that it keeps its arcs to the scan flops and clock gates.
-VIEWS_DIR     := build/views
-VIEWS_CASES   := func_SS func_FF shift_SS shift_FF
-VIEWS_SDCS     = $(foreach case,$(VIEWS_CASES),$(VIEWS_DIR)/launceston_$(case).sdc)
+VIEWS_DIR        := build/views
+VIEWS_CASES      := func_SS func_FF shift_SS shift_FF
+VIEWS_CASES_1600 := 1600_func_SS 1600_func_FF
+VIEWS_SDCS        = $(foreach case,$(VIEWS_CASES) $(VIEWS_CASES_1600),$(VIEWS_DIR)/launceston_$(case).sdc)
 VIEWS_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # $(call views_liberty,CORNER): the kit's cells and the SRAM at one corner
@@ -284,8 +315,12 @@ VIEWS_LEFS     = $(VIEWS_LEF_DIR)/asap7_tech_1x_201209.lef \
     $(foreach flavour,R L SL,$(VIEWS_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(VIEWS_LEF_DIR)/fakeram7_256x256.lef
 
-views_mode   = $(word 1,$(subst _, ,$(1)))
-views_corner = $(word 2,$(subst _, ,$(1)))
+# A case is MODE_CORNER at the requirements' grade, 1600_MODE_CORNER at the
+# 1.6 GHz grade, whose shift mode is the same.
+views_grade  = $(if $(filter 1600_%,$(1)),1600_)
+views_mode   = $(word 1,$(subst _, ,$(patsubst 1600_%,%,$(1))))
+views_corner = $(word 2,$(subst _, ,$(patsubst 1600_%,%,$(1))))
+views_source = constraints/launceston_$(call views_grade,$(1))$(call views_mode,$(1)).sdc
 views_sta      = sta -no_init -no_splash -threads 1 -exit
 views_openroad = $(OPENROAD) -no_init -no_splash -threads 1 -exit
 
@@ -316,11 +351,11 @@ views:
 # Hand-off constraints of one mode and corner, with the port budgets' reference
 # pin resolved to its measured clock arrival
 $(VIEWS_SDCS): $(VIEWS_DIR)/launceston_%.sdc: $(VIEWS_DIR)/launceston.v $(VIEWS_DIR)/launceston.spef \
-    $(FUNC_SDC) $(SHIFT_SDC) scripts/handoff_sdc.tcl scripts/shift_gates.tcl
+    $(FUNC_SDC) $(FUNC_SDC_1500) $(SHIFT_SDC) scripts/handoff_sdc.tcl scripts/shift_gates.tcl
 	VIEWS_LEF="$(VIEWS_LEFS)" VIEWS_LIBERTY="$(call views_liberty,$(call views_corner,$*))" \
 	    VIEWS_NETLIST=$(VIEWS_DIR)/launceston.v \
 	    VIEWS_SPEF=$(VIEWS_DIR)/launceston.spef VIEWS_CORNER=$(call views_corner,$*) VIEWS_MODE=$(call views_mode,$*) \
-	    VIEWS_SDC=constraints/launceston_$(call views_mode,$*).sdc VIEWS_HANDOFF_SDC=$@ \
+	    VIEWS_SDC=$(call views_source,$*) VIEWS_HANDOFF_SDC=$@ \
 	    $(views_openroad) scripts/handoff_sdc.tcl > $(VIEWS_DIR)/handoff_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/handoff_$*.log; rm -f $@; exit 1; }
 	grep "^handoff_sdc $(call views_mode,$*) " $(VIEWS_DIR)/handoff_$*.log
@@ -344,16 +379,17 @@ views-release:
 # VIEWS_SIGNOFF_REPORT names a sign-off report.json to hold them against too.
 VIEWS_TIMING_DIR     = $(VIEWS_DIR)/timing
 VIEWS_SIGNOFF_REPORT ?=
-VIEWS_FIGURES        = $(foreach case,$(VIEWS_CASES),$(VIEWS_TIMING_DIR)/$(case)_project.txt \
+VIEWS_SIGNOFF_REPORT_1600 ?=
+VIEWS_FIGURES        = $(foreach case,$(VIEWS_CASES) $(VIEWS_CASES_1600),$(VIEWS_TIMING_DIR)/$(case)_project.txt \
                            $(VIEWS_TIMING_DIR)/$(case)_handoff.txt)
 
 views_flat = VIEWS_LEF="$(VIEWS_LEFS)" VIEWS_LIBERTY="$(call views_liberty,$(call views_corner,$(1)))" \
     VIEWS_NETLIST=$(VIEWS_DIR)/launceston.v VIEWS_SPEF=$(VIEWS_DIR)/launceston.spef
 
-$(VIEWS_TIMING_DIR)/%_project.txt: $(VIEWS_DIR)/launceston.v $(VIEWS_DIR)/launceston.spef $(FUNC_SDC) $(SHIFT_SDC) \
-    scripts/views_timing.tcl scripts/shift_gates.tcl
+$(VIEWS_TIMING_DIR)/%_project.txt: $(VIEWS_DIR)/launceston.v $(VIEWS_DIR)/launceston.spef $(FUNC_SDC) $(FUNC_SDC_1500) \
+    $(SHIFT_SDC) scripts/views_timing.tcl scripts/shift_gates.tcl
 	@mkdir -p $(dir $@)
-	$(call views_flat,$*) VIEWS_SDC=constraints/launceston_$(call views_mode,$*).sdc VIEWS_FIGURES=$@.part \
+	$(call views_flat,$*) VIEWS_SDC=$(call views_source,$*) VIEWS_FIGURES=$@.part \
 	    $(views_openroad) scripts/views_timing.tcl > $(VIEWS_TIMING_DIR)/$*_project.log 2>&1 \
 	    || { tail -20 $(VIEWS_TIMING_DIR)/$*_project.log; exit 1; }
 	mv $@.part $@
@@ -368,8 +404,12 @@ $(VIEWS_TIMING_DIR)/%_handoff.txt: $(VIEWS_DIR)/launceston_%.sdc $(VIEWS_DIR)/la
 
 views-timing:
 	$(MAKE) --no-print-directory -j $(THREADS) $(VIEWS_FIGURES)
+	status=0; \
 	python3 scripts/views_compare.py timing $(VIEWS_TIMING_DIR) $(VIEWS_CASES) \
-	    $(if $(VIEWS_SIGNOFF_REPORT),--signoff $(VIEWS_SIGNOFF_REPORT))
+	    $(if $(VIEWS_SIGNOFF_REPORT),--signoff $(VIEWS_SIGNOFF_REPORT)) || status=1; \
+	python3 scripts/views_compare.py timing $(VIEWS_TIMING_DIR) $(VIEWS_CASES_1600) \
+	    $(if $(VIEWS_SIGNOFF_REPORT_1600),--signoff $(VIEWS_SIGNOFF_REPORT_1600)) || status=1; \
+	exit $$status
 
 # The comparison must fail on hand-off constraints whose phase-detect output
 # budget was raised from 330 to 340 ps. That leaves the block's worst slack as
@@ -401,15 +441,20 @@ views-timing-bad: $(VIEWS_TIMING_DIR)/func_SS_project.txt
 # the flat block with scan_en free, as they were written.
 VIEWS_MODEL_DIR = $(VIEWS_DIR)/model
 
-# $(call views_model,MODE,CORNER,LIBERTY,FIGURES)
+# $(call views_model,MODE,CORNER,LIBERTY,FIGURES[,GRADE]), GRADE 1600_ for the 1.6 GHz grade
 views_model = VIEWS_LIBERTY=$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz VIEWS_MODEL=$(3) \
-    VIEWS_MODE=$(1) VIEWS_WRAPPER_DIR=$(dir $(4)) VIEWS_SDC=$(VIEWS_DIR)/launceston_$(1)_$(2).sdc VIEWS_FIGURES=$(4) \
+    VIEWS_MODE=$(1) VIEWS_WRAPPER_DIR=$(dir $(4)) VIEWS_SDC=$(VIEWS_DIR)/launceston_$(5)$(1)_$(2).sdc VIEWS_FIGURES=$(4) \
     $(views_sta) scripts/views_timing.tcl > $(4:.txt=.log) 2>&1 || { tail -20 $(4:.txt=.log); exit 1; }
 
 $(VIEWS_MODEL_DIR)/func_%/figures.txt: $(VIEWS_DIR)/launceston_%.lib $(VIEWS_DIR)/launceston_func_%.sdc \
     scripts/views_timing.tcl
 	@mkdir -p $(dir $@)
 	$(call views_model,func,$*,$<,$@)
+
+$(VIEWS_MODEL_DIR)/1600_func_%/figures.txt: $(VIEWS_DIR)/launceston_%.lib $(VIEWS_DIR)/launceston_1600_func_%.sdc \
+    scripts/views_timing.tcl
+	@mkdir -p $(dir $@)
+	$(call views_model,func,$*,$<,$@,1600_)
 
 $(VIEWS_MODEL_DIR)/shift_%/figures.txt: $(VIEWS_DIR)/launceston_shift_%.lib $(VIEWS_DIR)/launceston_shift_%.sdc \
     scripts/views_timing.tcl
@@ -427,7 +472,8 @@ $(VIEWS_TIMING_DIR)/scan_%_free.txt: $(VIEWS_DIR)/launceston.v $(VIEWS_DIR)/laun
 
 VIEWS_MODEL_FIGURES = $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS_MODEL_DIR)/$(mode)_$(corner)/figures.txt)) \
     $(VIEWS_TIMING_DIR)/func_SS_project.txt $(VIEWS_TIMING_DIR)/func_FF_project.txt \
-    $(VIEWS_TIMING_DIR)/scan_SS_free.txt $(VIEWS_TIMING_DIR)/scan_FF_free.txt
+    $(VIEWS_TIMING_DIR)/scan_SS_free.txt $(VIEWS_TIMING_DIR)/scan_FF_free.txt \
+    $(foreach corner,SS FF,$(VIEWS_MODEL_DIR)/1600_func_$(corner)/figures.txt $(VIEWS_TIMING_DIR)/1600_func_$(corner)_project.txt)
 
 views-model:
 	$(MAKE) --no-print-directory -j $(THREADS) $(VIEWS_MODEL_FIGURES)
@@ -435,6 +481,9 @@ views-model:
 	python3 scripts/views_compare.py model --mode func \
 	    $(VIEWS_MODEL_DIR)/func_SS/figures.txt $(VIEWS_TIMING_DIR)/func_SS_project.txt \
 	    $(VIEWS_MODEL_DIR)/func_FF/figures.txt $(VIEWS_TIMING_DIR)/func_FF_project.txt || status=1; \
+	python3 scripts/views_compare.py model --mode 1600_func \
+	    $(VIEWS_MODEL_DIR)/1600_func_SS/figures.txt $(VIEWS_TIMING_DIR)/1600_func_SS_project.txt \
+	    $(VIEWS_MODEL_DIR)/1600_func_FF/figures.txt $(VIEWS_TIMING_DIR)/1600_func_FF_project.txt || status=1; \
 	python3 scripts/views_compare.py model --mode shift --interfaces scan_in,scan_enable,scan_out \
 	    $(VIEWS_MODEL_DIR)/shift_SS/figures.txt $(VIEWS_TIMING_DIR)/scan_SS_free.txt \
 	    $(VIEWS_MODEL_DIR)/shift_FF/figures.txt $(VIEWS_TIMING_DIR)/scan_FF_free.txt || status=1; \
@@ -469,7 +518,10 @@ check-function-1600:
 	    --out build/signoff-function-1600
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff-early
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff-early || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1600) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff-early-1600 || status=1; \
+	exit $$status
 
 # The whole run reads the files that [files] names, the routed layout after
 # the ECO and its GDS. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -477,6 +529,9 @@ SIGNOFF_FLAGS ?=
 
 signoff-whole:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-whole-1600:
+	signoff run $(SIGNOFF_CONFIG_1600) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # $(call run_steps,STEPS): every step runs, so that one run shows all that
 # fails, and the last line counts them.
@@ -497,6 +552,9 @@ run_steps = passed=0; failed=0; \
 # Own checks of the targets that sign-off does not measure
 -include scripts/checks.mk
 
+# Pins of the abstract against release 1.2's
+-include scripts/pins.mk
+
 # Flat hold inside a small top
 -include scripts/top_hold.mk
 
@@ -507,11 +565,12 @@ PROJECT_CHECKS := $(OWN_CHECKS)
 
 # Everything from the RTL to the GDS, the ECO included, then the whole
 # sign-off run and the project's own checks. Outside CI.
-SIGNOFF_STEPS := synth layout views signoff-whole views-timing views-model top-hold check-floorplan check-flow equiv-final \
-    bench-random-start class-paths $(PROJECT_CHECKS)
+SIGNOFF_STEPS := synth layout views signoff-whole signoff-whole-1600 views-timing views-model top-hold check-floorplan \
+    check-flow flow-timing equiv-final bench-random-start class-paths $(PROJECT_CHECKS)
 
 # The hand-off views are held to the whole run's own report.
 signoff: export VIEWS_SIGNOFF_REPORT = build/signoff/launceston/report.json
+signoff: export VIEWS_SIGNOFF_REPORT_1600 = build/signoff/launceston_1600/report.json
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS))
 
@@ -519,7 +578,7 @@ signoff:
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI_STEPS := check-function check-function-1600 cases cases-bad bench-random-start synth layout check-flow check-flow-bad equiv-final early \
-    check-floorplan $(PROJECT_CHECKS)
+    check-floorplan views $(PROJECT_CHECKS)
 
 ci:
 	@$(call run_steps,$(CI_STEPS))
@@ -528,6 +587,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/signoff-function build/signoff-early \
 	    $(REPORT_DIR) $(BAD_REPORT_DIR) $(VIEWS_DIR) build/signoff-function-1600 $(CASES_DIR) $(CASES_BAD)
 
-.PHONY: cases cases-write cases-bad bench bench-random-start bench-faults synth-timing place layout check-floorplan equiv-placed equiv-final report-layout detour-report net-report port-timing \
-    check-flow check-flow-bad feed-points views check-function check-function-1600 early signoff-whole \
+.PHONY: cases cases-write cases-bad bench bench-random-start bench-faults synth-timing place layout check-floorplan equiv-placed equiv-final report-layout detour-report net-report port-timing flow-timing flow-timing-bad \
+    check-flow check-flow-bad feed-points views check-function check-function-1600 early signoff-whole signoff-whole-1600 \
     signoff ci clean

@@ -1,6 +1,6 @@
 # ==============================================================================
 # launceston_1600_func.sdc
-# Functional mode constraints of the 1.6 GHz grade, in ps and fF
+# Functional mode constraints, 1.6 GHz grade, in ps and fF
 # ==============================================================================
 
 source /opt/signoff/sdc.tcl

@@ -58,6 +58,10 @@ check-skew:
 	@$(call judged,check_skew,CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) \
 	    $(openroad_check) scripts/check_skew.tcl)
 
+check-skew-1600:
+	@$(call judged,check_skew_1600,CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) \
+	    CHECK_SDC=constraints/launceston_1600_func.sdc $(openroad_check) scripts/check_skew.tcl)
+
 # ------------------------------------------------------------------------------
 # Netlist simulations
 # ------------------------------------------------------------------------------
@@ -71,15 +75,19 @@ check-reset-x:
 # Worst path of each class
 # ------------------------------------------------------------------------------
 # A report for the run records, setup at SS and hold at FF in functional
-# mode. A class that matches no path fails the step.
+# mode, at both grades. A class that matches no path fails the step.
+CLASS_GRADES := 1500:constraints/launceston_func.sdc 1600:constraints/launceston_1600_func.sdc
+
 class-paths:
 	@mkdir -p $(CHECKS_DIR)
-	@for corner in SS FF; do \
-	    CLASS_DEF=$(CHECKS_DEF) CLASS_SPEF=$(CHECKS_SPEF) CLASS_SDC=constraints/launceston_func.sdc \
+	@for grade in $(CLASS_GRADES); do for corner in SS FF; do \
+	    name=$${grade%%:*}; log=$(CHECKS_DIR)/class_paths_$${name}_$$corner.log; \
+	    echo "grade $$name MHz, $$corner"; \
+	    CLASS_DEF=$(CHECKS_DEF) CLASS_SPEF=$(CHECKS_SPEF) CLASS_SDC=$${grade#*:} \
 	        CLASS_CORNER=$$corner CLASS_SETTINGS=flow/settings.tcl $(openroad_check) scripts/class_paths.tcl \
-	        > $(CHECKS_DIR)/class_paths_$$corner.log 2>&1 || { tail -5 $(CHECKS_DIR)/class_paths_$$corner.log; exit 1; }; \
-	    grep -v '^\[' $(CHECKS_DIR)/class_paths_$$corner.log; \
-	done
+	        > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep -v '^\[' $$log; \
+	done; done
 
 CHECK_STEPS := check-chains check-pd check-vt check-skew check-scan-shift check-reset-x
 
@@ -87,7 +95,7 @@ checks:
 	@$(call run_steps,$(CHECK_STEPS))
 
 # The steps that make signoff and CI may take as PROJECT_CHECKS
-OWN_CHECKS := $(CHECK_STEPS)
+OWN_CHECKS := $(CHECK_STEPS) check-skew-1600
 
 # ------------------------------------------------------------------------------
 # Bad inputs
@@ -144,5 +152,5 @@ CHECK_BAD_STEPS := $(addsuffix -bad,$(CHECK_STEPS))
 checks-bad:
 	@$(call run_steps,$(CHECK_BAD_STEPS))
 
-.PHONY: class-paths check-chains check-pd check-vt check-skew check-scan-shift check-reset-x checks checks-faults \
+.PHONY: class-paths check-chains check-pd check-vt check-skew check-skew-1600 check-scan-shift check-reset-x checks checks-faults \
     $(CHECK_BAD_STEPS) checks-bad

@@ -10,15 +10,20 @@
 TOP_HOLD_NETLIST ?= build/pnr/launceston.final.v
 TOP_HOLD_SPEF    ?= build/pnr/launceston.final.spef
 TOP_HOLD_DIR     := build/top_hold
-TOP_HOLD_CASES   := func_alone func_top shift_alone shift_top
+TOP_HOLD_CASES   := func_alone func_top 1600_func_alone 1600_func_top shift_alone shift_top
+TOP_HOLD_MODES   := func 1600_func shift
 
 top_hold_sta = sta -no_init -no_splash -threads 1 -exit
+
+# A case is MODE_SETTING, with 1600_ in front at the 1.6 GHz grade.
+top_hold_mode = $(word 1,$(subst _, ,$(patsubst 1600_%,%,$(1))))
+top_hold_sdc  = constraints/launceston_$(if $(filter 1600_%,$(1)),1600_)$(call top_hold_mode,$(1)).sdc
 
 # $(call top_hold_run,CASE,SPEF,LOG): one session of mode and setting CASE,
 # with its figures in the folder CASE beside the log
 top_hold_run = TOP_HOLD_LIBERTY="$(call views_liberty,FF)" TOP_HOLD_NETLIST=$(TOP_HOLD_NETLIST) \
-    TOP_HOLD_SPEF=$(2) TOP_HOLD_SDC=constraints/launceston_$(word 1,$(subst _, ,$(1))).sdc \
-    TOP_HOLD_MODE=$(word 1,$(subst _, ,$(1))) TOP_HOLD_FIGURES=$(dir $(3))$(1)/figures.txt \
+    TOP_HOLD_SPEF=$(2) TOP_HOLD_SDC=$(call top_hold_sdc,$(1)) \
+    TOP_HOLD_MODE=$(call top_hold_mode,$(1)) TOP_HOLD_FIGURES=$(dir $(3))$(1)/figures.txt \
     TOP_HOLD_TOP=$(if $(filter %_top,$(1)),scripts/top_hold.v) \
     $(top_hold_sta) scripts/top_hold.tcl > $(3) 2>&1
 
@@ -33,7 +38,7 @@ $(addprefix $(TOP_HOLD_DIR)/,$(addsuffix /figures.txt,$(TOP_HOLD_CASES))): $(TOP
 top-hold:
 	rm -rf $(TOP_HOLD_DIR)
 	$(MAKE) --no-print-directory -j 4 $(addprefix $(TOP_HOLD_DIR)/,$(addsuffix /figures.txt,$(TOP_HOLD_CASES)))
-	tclsh scripts/top_hold_summary.tcl $(TOP_HOLD_DIR) func shift | tee $(TOP_HOLD_DIR)/summary.txt
+	tclsh scripts/top_hold_summary.tcl $(TOP_HOLD_DIR) $(TOP_HOLD_MODES) | tee $(TOP_HOLD_DIR)/summary.txt
 
 # The session must fail on a SPEF that is not there.
 top-hold-bad:

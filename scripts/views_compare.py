@@ -64,7 +64,8 @@ def compare_timing(arguments):
     rows = []
     handoff = {}
     for case in arguments.cases:
-        mode, corner = case.split("_")
+        *grade, mode, corner = case.split("_")
+        mode = " ".join(grade + [mode])
         project = read_figures(f"{arguments.folder}/{case}_project.txt")
         handoff[case] = read_figures(f"{arguments.folder}/{case}_handoff.txt")
         largest = (0.0, "")
@@ -103,7 +104,7 @@ def compare_signoff(arguments, handoff):
     failures = []
     rows = []
     for case in arguments.cases:
-        mode, corner = case.split("_")
+        *grade, mode, corner = case.split("_")
         for check in CHECKS:
             name = f"{check}_slack_{mode}_{corner}_ns"
             ours = handoff[case][(check, "all")]
@@ -131,6 +132,7 @@ def compare_model(arguments):
     setup_flat = read_figures(arguments.setup_flat)
     hold_model = read_figures(arguments.hold_model)
     hold_flat = read_figures(arguments.hold_flat)
+    reference, other = arguments.labels.split(",")
     failures = []
     rows = []
     for interface in arguments.interfaces.split(","):
@@ -141,17 +143,18 @@ def compare_model(arguments):
             key = (check, interface)
             gap = difference(flat[key], model[key])
             row += [show(flat[key]), show(model[key]), f"{gap:.3f}"]
-            if flat[key] is None or abs(gap) > arguments.limit:
-                failures.append(f"FAIL {interface} {check}: flat {show(flat[key])} ps, "
-                                f"timing view {show(model[key])} ps")
+            unconstrained = flat[key] is None and not (arguments.none_equal and model[key] is None)
+            if unconstrained or abs(gap) > arguments.limit:
+                failures.append(f"FAIL {interface} {check}: {reference} {show(flat[key])} ps, "
+                                f"{other} {show(model[key])} ps")
         rows.append(row)
-    print(f"Worst slack (ps) by interface, {arguments.mode} mode, flat block against its timing view, "
+    print(f"Worst slack (ps) by interface, {arguments.mode} mode, {arguments.title}, "
           f"limit {arguments.limit} ps")
-    table(["Interface", f"Setup {arguments.setup_corner} flat", "View", "Difference",
-           f"Hold {arguments.hold_corner} flat", "View", "Difference"], rows)
+    table(["Interface", f"Setup {arguments.setup_corner} {reference}", other.capitalize(), "Difference",
+           f"Hold {arguments.hold_corner} {reference}", other.capitalize(), "Difference"], rows)
     for failure in failures:
         print(failure)
-    print(f"views-model {arguments.mode}:", "FAIL" if failures else "PASS")
+    print(f"{arguments.name} {arguments.mode}:", "FAIL" if failures else "PASS")
     return 1 if failures else 0
 
 
@@ -187,6 +190,23 @@ def main():
     model.add_argument("--limit", type=float, default=5.0)
     model.add_argument("--mode", default="func")
     model.add_argument("--interfaces", default="pixel_in,bayer_out,bus_in,bus_out")
+    model.set_defaults(labels="flat,timing view", title="flat block against its timing view", name="views-model",
+                       none_equal=False)
+
+    # The flow's own session against the sign-off kind of session, both flat,
+    # setup at the slow corner and hold at the fast one
+    flow = commands.add_parser("flow")
+    flow.add_argument("setup_model", metavar="setup_flow")
+    flow.add_argument("setup_flat", metavar="setup_signoff_kind")
+    flow.add_argument("hold_model", metavar="hold_flow")
+    flow.add_argument("hold_flat", metavar="hold_signoff_kind")
+    flow.add_argument("--setup-corner", default="SS")
+    flow.add_argument("--hold-corner", default="FF")
+    flow.add_argument("--limit", type=float, default=1.0)
+    flow.add_argument("--mode", default="func")
+    flow.add_argument("--interfaces", default=",".join(INTERFACES))
+    flow.set_defaults(labels="views-timing,flow", title="the flow's session against views-timing",
+                      name="flow-timing", none_equal=True)
 
     arguments = parser.parse_args()
     try:
