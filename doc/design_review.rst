@@ -438,3 +438,80 @@ settlement are listed below.
        and hold and skew are timed again after the final route.
      - Figures of sign-off's ``frozen`` check; skew check on the ECO layout
        (``check-skew`` in ``make eco-checks``)
+
+8. Changes for release 2.0
+==========================
+
+Release 2.0 adds a 1.6 GHz grade on the outline, pins and pin order of
+release 1.2, and folds the white-level clip into the RTL and the model. The
+plan of the grade was read against the requirements before work on it began,
+by working the port budgets, the path classes of release 1.2's records, the
+flow's timing and the clock tree through 0.625 ns. The cases found and their
+settlement are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 23
+     - Port budgets scaled with the period give the bus input 328.2 ps in
+       place of 350 ps. The autofocus block's path to ``pd_in`` is not
+       re-implemented and still takes 350 ps, so the flat ``pd_in`` path
+       fails by 21.8 ps at the top, and the other three budgets relax the
+       requirements' picoseconds in the same way.
+     - High
+     - The grade keeps 300, 270, 350 and 330 ps, and the block's own share
+       of every port path shrinks by the full 41.6 ps
+       (Launceston-RMS Functional Specification, section 13.2).
+     - Sign-off's port budgets in the ``launceston_1600`` configuration
+   * - 24
+     - The class list of release 1.2's records has no register to register
+       class and no class for the white-level clip. At 0.625 ns both fall to
+       about -31 ps, and a freeze that accepts placed setup within 5% of the
+       period would carry that shortfall into the layout, where placement to
+       sign-off gained only 2.9 ps in release 1.1.
+     - High
+     - Both classes are added, and the RTL freezes only once placed setup at
+       SS at 1.6 GHz is at least 0 ps on every class (Launceston-RMS
+       Functional Specification, section 11).
+     - ``make class-paths`` at both grades, and the trial table of the run
+       record of release 2.0
+   * - 25
+     - After the clock tree the flow's timer reads every output budget that
+       counts from the reference register 31 to 46 ps harsher than sign-off,
+       so the flow's slack cannot decide the freeze or the repair at
+       0.625 ns.
+     - Medium
+     - Once the tree stands, the flow gives each output budget as a number,
+       the budget less the measured arrival of the reference register, and
+       the flow's session must agree with the hand-off timing within 1 ps on
+       every interface. On release 1.2's final layout at 1.5 GHz the two
+       agree within 0.92 ps on every interface, setup at SS and hold at FF.
+     - ``make flow-timing``, and ``make flow-timing-bad``, which must fail
+       with the bus output budget at 332 ps
+   * - 26
+     - Once release 2.0's views replace release 1.2's, the pin check has no
+       reference left, and a layout that moves, adds or re-layers a pin
+       would reach hand-off.
+     - Medium
+     - Release 1.2's LEF and pin order stay under ``views/release_1_2`` as
+       the pin contract, and the built abstract and pin order are compared
+       with them.
+     - ``make check-pins``, and ``make check-pins-bad``, which must fail on
+       a moved pin, a changed pin layer and a swapped pair of the pin order
+   * - 27
+     - A shallower clock tree is worth about 5 ps at most, against 353.8 ps
+       of mean insertion at SS with 54 ps unshared, and earlier trials of a
+       shallower tree broke the 60 ps clock slew or the 25 ps skew bound.
+     - Medium
+     - The tree's gain is counted as 5 ps at most, and the rest of the
+       shortfall is found in the paths: line-buffer staging, SLVT share,
+       placement of the bus stage 1 and scan input registers, and the window
+       read's multiplexers.
+     - Clock tree figures before and after in the run record of release
+       2.0, and sign-off's clock checks

@@ -12,7 +12,9 @@ Launceston-RMS Integration Notes
 ``launceston`` is a hardened ASAP7 block of 345.06 by 172.53 um with sixteen
 SRAM macros, placed once on the die. Its signals and its clock route on M1 to
 M7, and its supply pins are M7 straps. M8 and M9 over the block are free for
-the top's grid and the top's own wiring. The block is signed off (section 9).
+the top's grid and the top's own wiring. From release 2.0 one layout serves
+two speed grades, 1.5 GHz and 1.6 GHz (Launceston-RMS Functional
+Specification, section 13). Section 9 gives the status of its sign-off.
 
 The hand-off views are written by ``make views`` into ``build/views`` from the
 final database of the routed layout after the ECO. The abstract, the four
@@ -34,10 +36,12 @@ File                                 Content                                    
 ``launceston_shift_FF.lib``          Timing view, scan shift mode at FF                        Yes
 ``launceston.v``                     Scan-inserted netlist, without taps, fillers and decaps   No
 ``launceston.spef``                  Parasitics of the routed wires                            No
-``launceston_func_SS.sdc``           Hand-off constraints, functional mode at SS               No
-``launceston_func_FF.sdc``           Hand-off constraints, functional mode at FF               No
+``launceston_func_SS.sdc``           Hand-off constraints, functional mode at SS, 1.5 GHz      No
+``launceston_func_FF.sdc``           Hand-off constraints, functional mode at FF, 1.5 GHz      No
 ``launceston_shift_SS.sdc``          Hand-off constraints, scan shift mode at SS               No
 ``launceston_shift_FF.sdc``          Hand-off constraints, scan shift mode at FF               No
+``launceston_1600_func_SS.sdc``      Hand-off constraints, functional mode at SS, 1.6 GHz      No
+``launceston_1600_func_FF.sdc``      Hand-off constraints, functional mode at FF, 1.6 GHz      No
 ``launceston_pd_pin_order.csv``      Phase-detect pin order (section 5)                        Yes
 ===================================  ========================================================  ==========
 
@@ -61,6 +65,22 @@ Functional, ``scan_en`` at 0               ``launceston_SS.lib``, ``launceston_F
 Scan shift at 100 MHz                      ``launceston_shift_SS.lib``, ``launceston_shift_FF.lib``
 Scan enable to the clock, either edge      ``launceston_shift_SS.lib``, ``launceston_shift_FF.lib``
 =========================================  ==========================================
+
+One LEF, one set of Liberty views (SS and FF in both modes) and one pin
+order serve both grades. The outline, the pins and the pin order equal those
+of release 1.2, whose LEF and pin order stay under ``views/release_1_2``, and
+``make check-pins`` compares the built abstract and pin order with them. Only
+the functional hand-off constraints differ between the grades, in the clock
+period alone. The top uses the hand-off constraints in ``build/views`` as
+listed below.
+
+=========  ===========================================================  ===========================================================
+Grade      Functional mode, SS and FF                                   Scan shift mode, SS and FF
+=========  ===========================================================  ===========================================================
+1.5 GHz    ``launceston_func_SS.sdc``, ``launceston_func_FF.sdc``       ``launceston_shift_SS.sdc``, ``launceston_shift_FF.sdc``
+1.6 GHz    ``launceston_1600_func_SS.sdc``,                             ``launceston_shift_SS.sdc``, ``launceston_shift_FF.sdc``
+           ``launceston_1600_func_FF.sdc``
+=========  ===========================================================  ===========================================================
 
 Each hand-off SDC holds the project's constraints of its mode at one corner
 and stands alone. It needs no helper script of the sign-off environment and
@@ -166,7 +186,7 @@ The port budgets of the specification hold at the block's side of the
 boundary. They count from the clock arrival at the reference register of
 section 1, its late arrival for setup and its early arrival for hold. Every
 input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded
-by 4 fF. The budgets are listed below.
+by 4 fF. The budgets are the same at both grades and are listed below.
 
 ==============================================================  ===========  ============  =====
 Ports                                                           Input delay  Output delay  Mode
@@ -181,15 +201,15 @@ Every port                                                      4.0 ns       4.0
 ==============================================================  ===========  ============  =====
 
 ``make views-timing`` times the hand-off netlist with its SPEF flat in each
-mode and corner, once with the project's constraints and once with the
-hand-off constraints, in an OpenROAD session with the kit's LEFs as sign-off
-times the layout. The worst setup and hold slack of every interface (pixel
+mode and corner at both grades, once with the project's constraints and once
+with the hand-off constraints, in an OpenROAD session with the kit's LEFs as
+sign-off times the layout. The worst setup and hold slack of every interface (pixel
 input, Bayer output, bus input, bus output, scan input, scan enable and scan
 output) must agree within 1 ps, and the worst slack of each mode and corner
 must agree with the sign-off run's within 1 ps. ``make signoff`` runs it
-after the whole sign-off run, against that run's report. On the layout of
-commit 428b914 it passes with the figures below, in ps; the largest
-difference on any interface is 0.001 ps.
+after the whole sign-off runs of both grades, against each run's report. On
+the layout of commit 428b914, at 1.5 GHz, it passes with the figures below,
+in ps, and the largest difference on any interface is 0.001 ps.
 
 =====  ======  =============  ==============  ============  =============  ========
 Mode   Corner  Setup project  Setup hand-off  Hold project  Hold hand-off  Sign-off
@@ -243,12 +263,12 @@ constraints, and with the top's 5% derates applied to the cell. Setup is
 timed with the SS view and hold with the FF view. The worst slack of each
 interface must agree with the flat block's, from the hand-off netlist and
 SPEF, within 5 ps. The functional views are held to the flat block with the
-project's functional constraints, and the shift views, on the scan ports, to
-the flat block with the shift constraints and ``scan_en`` free. A derate
-counted twice or left out would move these figures by more than 10 ps. On
-the layout of commit 428b914 the check passes, with the figures below, in
-ps. The difference is the view's slack less the flat block's, so a negative
-difference means that the view is pessimistic.
+project's functional constraints of each grade, and the shift views, on the
+scan ports, to the flat block with the shift constraints and ``scan_en``
+free. A derate counted twice or left out would move these figures by more
+than 10 ps. On the layout of commit 428b914, at 1.5 GHz, the check passes,
+with the figures below, in ps. The difference is the view's slack less the
+flat block's, so a negative difference means that the view is pessimistic.
 
 =============  =============  ========  ==========  ============  =======  ==========
 Interface      Setup SS flat  View      Difference  Hold FF flat  View     Difference
@@ -359,12 +379,18 @@ Ports, pin order, latency      Unchanged, four row times plus 28 cycles
 The value to write is the code at which the sensor's raw pixels saturate.
 Reset loads 1023, so the configuration that the sensor sends after a reset of
 the block must write WHITE again with the other registers that it sets. The
-same packets serve both releases. Release 1.1 has no register at 0x06 and
+same packets serve every release. Release 1.1 has no register at 0x06 and
 writes nothing there, so its output is the unclipped output, which release 1.2
 gives at WHITE = 1023.
 
 9. Status
 =========
+
+Release 2.0 builds a new layout on the outline, pins and pin order of release
+1.2, and no sign-off run of it is recorded yet. The figures in these notes
+are therefore still those of release 1.1's layout, as described below, and
+the figures of release 2.0 at both grades are to be taken from the README and
+the run record of release 2.0.
 
 The supply, clock and hand-off timing figures above are those of the
 recorded sign-off run of ``make signoff`` on a fresh clone of commit 428b914,
@@ -373,9 +399,10 @@ committed in that commit, which sign-off's rebuilt check found equal to the
 ones that run built (run record Clean-checkout Sign-off of 1.1). Hold at FF
 is met with 7.0 ps to spare inside the block, which keeps the 4 to 6 ps by
 which a block's hold has read worse when timed flat inside a top on this
-kit. ``make top-hold`` times the hand-off netlist flat once inside a small
-top that drives ``pix_clk`` through a buffer tree of its own, and reports
-the block's worst internal hold there beside sign-off's.
+kit. ``make top-hold`` times the hand-off netlist flat inside a small top
+that drives ``pix_clk`` through a buffer tree of its own, in shift mode and
+with the functional hand-off constraints of each grade, and reports the
+block's worst internal hold there beside sign-off's.
 
 The figures that rest on the SRAM's typical view are estimates: every path
 through a macro, the power and the static drop. The DRC deck ran on 126 of

@@ -11,8 +11,8 @@ Launceston-RMS Functional Specification
 
 Launceston-RMS converts the Quad-Bayer raw stream of a stacked 50 MP sensor into
 a Bayer stream at the sensor's readout rate. It is hardened as one flat ASAP7
-block, named ``launceston``, with sixteen 256x256 single-port SRAM macros, and is
-closed at a pixel clock of 1.5 GHz.
+block, named ``launceston``, with sixteen 256x256 single-port SRAM macros. One
+layout serves two speed grades, 1.5 GHz and 1.6 GHz (section 13).
 
 Every raw row passes through two passes. The guide pass computes a 12-bit green
 value with two fractional bits at every site. The chroma pass then gives each
@@ -37,7 +37,8 @@ Figure                         Value
 =============================  ==============================================
 Throughput                     4 pixels per cycle, one group of 4 per cycle
 Full-width row                 8,160 pixels, 2,040 groups
-Row time (120 blanking edges)  2,160 cycles, 1.44 us at 1.5 GHz
+Row time (120 blanking edges)  2,160 cycles, 1.44 us at 1.5 GHz and 1.35 us
+                               at 1.6 GHz
 Latency                        four row times plus 28 cycles (section 6.5)
 Frame width                    16 to 2,048 groups (64 to 8,192 pixels)
 Frame height                   8 to 16,380 rows, a multiple of 4
@@ -61,7 +62,7 @@ Unit                      Function
 ``window_register_file``  Three group slots, two write and 32 read ports
 ``chroma_lane``           Similarity weights, weighted mean, rounding, clamp
 ``output_stage``          Bayer stream, flush of the last rows, white-level
-                          clip (release 1.2), port registers
+                          clip, port registers
 ``phase_detect_pipe``     Three register stages of the through bus
 ``sram_256x256``          Wrapper of the SRAM macro
 ``clock_gate``            Wrapper of the integrated clock gate
@@ -314,6 +315,10 @@ W = 1,023 changes no value, and the output then equals that of release 1.1 bit
 for bit and edge for edge. The clip adds no cycle, and L stays 28. Release 1.1
 has no WHITE register, and its output is v.
 
+From release 2.0 the clip is part of the RTL and of the reference model.
+Release 1.2 carried it as a functional ECO on the routed database of release
+1.1.
+
 A frame and its flush are clipped at the active WHITE that its accepted frame
 start loaded (section 6.3). Every output beat of a row is presented before the
 next row start can be accepted (section 6.7), and an output row meets only one
@@ -398,8 +403,8 @@ full-width workload, with rows every 2,160 edges, has a latency of
 
 One group of four pixels enters in every row slot, so the throughput is 4 pixels
 per cycle. An 8,160-pixel row is 2,040 slots, and with 120 blanking edges a row
-starts every 2,160 cycles, which is 1.44 us at 1.5 GHz. Output rows leave at the
-same period, and the flush keeps it with P = 2,160.
+starts every 2,160 cycles, which is 1.44 us at 1.5 GHz and 1.35 us at 1.6 GHz.
+Output rows leave at the same period, and the flush keeps it with P = 2,160.
 
 6.7 One row in flight
 ---------------------
@@ -603,9 +608,9 @@ full-width workload uses 120.
 The minimum vertical blanking follows from the flush. The next frame start must
 come at or after t(H-1) + 4P + N + HB_MIN, which is 4P + 32 edges after the
 slots of the last row. With P = 2,160 this is 8,672 edges, or 5.78 us at
-1.5 GHz. A frame start that passes the guard earlier abandons the flush, and the
-last output rows of the frame are lost. A frame start that fails the guard is
-dropped.
+1.5 GHz and 5.42 us at 1.6 GHz. A frame start that passes the guard earlier
+abandons the flush, and the last output rows of the frame are lost. A frame
+start that fails the guard is dropped.
 
 11. RTL freeze
 ==============
@@ -620,9 +625,16 @@ change. The core is 343.98 by 171.99 um and the die 345.06 by
 utilization in the Launceston-RMS Physical Design, section 1.1. After the
 freeze an RTL change needs a reason from a report, a review or a failing test.
 
-Release 1.2 leaves the files under ``rtl/`` as frozen. Its white-level clip
-(section 5.4) is a functional ECO: an RTL patch that make applies to a copy of
-them, built on the routed database of release 1.1.
+Release 1.2 left the files under ``rtl/`` as frozen and carried its
+white-level clip (section 5.4) as a functional ECO on the routed database of
+release 1.1, with the RTL change kept as a patch applied to a copy. Release 2.0
+folds the clip into the RTL and the reference model and builds a new layout
+on the outline, pins and pin order of release 1.2.
+
+The RTL of release 2.0 freezes once placed setup at SS at 1.6 GHz, with the
+scan flops, clock gates, 5% OCV and uncertainty included, is at least 0 ps on
+every path class of section 13.4. The commit of that freeze will be named in this
+section when the freeze is declared.
 
 12. Verification
 ================
@@ -657,14 +669,12 @@ Run                Edges   Content
 =================  ======  =====================================================
 
 The first eleven runs are those of release 1.1, and their pairs of files are
-locked. ``white_level`` is added by release 1.2 and needs its RTL. Its pair is
-written by the model with the ECO's model patch applied (``make eco-cases``),
-and the first line of each of its two files says so. With WHITE at its default
-the patched model writes the eleven locked pairs byte for byte. ``make
-eco-cases-check`` has the patched model write all twelve pairs and compares
-them with the committed ones. ``make eco-cases-bad`` requires that comparison
-to fail for a patched model whose WHITE default is 1,022, and the generator to
-stop on the checks of section 12.3 for one that leaves out the clip.
+locked. ``white_level`` was added by release 1.2 and needs the clip. The
+reference model writes all twelve pairs, and with WHITE at its default it
+writes the eleven locked pairs byte for byte. ``make cases`` has the model
+write every pair and compares each with the committed one. ``make cases-bad``
+requires that comparison to fail on ``workload`` and ``white_level`` for a
+model whose WHITE default is 1,022.
 
 12.1 Reset cases
 ----------------
@@ -778,3 +788,123 @@ Frame  Case                                          Outcome checked
 
 The generator prints the clipped counts of frame 1. A case added later for a
 mutant that the bench lets survive goes into the same run.
+
+13. Speed grades
+================
+
+The block is built once, as one netlist and one layout, and is signed off at
+two speed grades. The 1.5 GHz grade is the pixel clock of the requirements.
+The 1.6 GHz grade reads each row faster for the sensor's fast readout mode,
+which lowers the rolling-shutter skew. Function, cycle counts and latency in
+cycles are the same at both grades, and so are the outline, the pins and the
+pin order, which are those of release 1.2. Synthesis and the layout close at
+the 1.6 GHz period.
+
+13.1 Grades
+-----------
+
+The two grades are listed below, with the full-width row of section 6.6 and
+the latency of section 6.5 in time. The latency is four row times plus 28
+cycles (L = 28) at both grades.
+
+=====================================  ====================  ====================
+Figure                                 1.5 GHz               1.6 GHz
+=====================================  ====================  ====================
+Clock period, functional mode          0.6666 ns             0.625 ns
+Row of 2,160 cycles                    1.44 us               1.35 us
+Full-width latency, 8,668 cycles       5.78 us               5.42 us
+Use                                    Requirements' grade   Fast readout mode
+=====================================  ====================  ====================
+
+13.2 Clock and port budgets
+---------------------------
+
+Both grades use 20 ps of setup and 8 ps of hold uncertainty, and 5% OCV on
+cells and nets. The scan shift clock is 10 ns at both grades. The SRAM has a
+typical view only, so its delays and setup checks carry 10% in place of 5%,
+and every figure through a macro is an estimate.
+
+The port budgets are given below. They are in picoseconds and the same at
+both grades, because the paths of the neighbouring blocks to the ports do not
+change with the grade. At 1.6 GHz the block's own share of every port path is
+therefore 41.6 ps shorter. The budgets count from the clock arrival at the
+register nearest the mean arrival of the block's registers. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output loads 4 fF.
+
+=============================================================  ===========  ============  =====
+Ports                                                          Input delay  Output delay  Mode
+=============================================================  ===========  ============  =====
+``in_valid``, ``in_sof``, ``in_sol``, ``in_data``, ``rst_n``   300 ps                     func
+``scan_en``, ``scan_in``                                       300 ps                     func
+``out_valid``, ``out_sof``, ``out_sol``, ``out_data``                       270 ps        func
+``scan_out``                                                                270 ps        func
+``pd_in``                                                      350 ps                     func
+``pd_out``                                                                  330 ps        func
+Every port                                                     4.0 ns       4.0 ns        shift
+=============================================================  ===========  ============  =====
+
+13.3 Targets
+------------
+
+At 1.5 GHz the block carries every target of the requirements. At 1.6 GHz it
+carries the targets below, on the same layout.
+
+==============================  ================================================================
+Target                          Value at 1.6 GHz
+==============================  ================================================================
+Setup and hold                  Met at SS and FF, in functional and scan shift mode
+Port budgets                    Those of section 13.2
+Window read                     From phase address to lane register in one cycle
+Skew                            At most 60 ps across the phase-detect flops and port registers
+SLVT share                      At most 25% of instances
+Static IR drop                  Within 2% per rail at the grade's power, with 2 mW per SRAM
+Power                           At most 150 mW at the workload, TT
+==============================  ================================================================
+
+The sign-off limits of the 1.6 GHz grade also hold the workload's row and
+latency figures, the cell ceiling and the outline, as those of the 1.5 GHz
+grade do. The measured power of each grade is given in the README and in the
+run record of release 2.0.
+
+13.4 Path classes
+-----------------
+
+``make class-paths`` reports the worst setup path at SS and the worst hold
+path at FF of each class below, at both grades, and fails when a class
+matches no path.
+
+======================  ================================================================
+Class                   Paths
+======================  ================================================================
+Bus input to stage 1    ``pd_in`` to the first stage of the phase-detect bus
+Stage 3 to ``pd_out``   Into ``pd_out``
+Pixel input             From ``in_valid``, ``in_sof``, ``in_sol``, ``in_data``, ``rst_n``
+Bayer output            Into ``out_valid``, ``out_sof``, ``out_sol``, ``out_data``
+Scan input              From ``scan_in``
+Scan output             Into ``scan_out``
+SRAM read to capture    Through the read data of the line-buffer macros
+Register to SRAM        Into the input pins of the line-buffer macros
+Register to register    Between flops, the macros excluded
+Clock-gate enables      Into the enable pins of the clock gates
+Window read             Into the lane registers of the window register file
+Chroma product          Into the product stages of the chroma lanes
+White-level clip        Into the clipped delay stage of the output stage
+======================  ================================================================
+
+13.5 Sign-off configurations
+----------------------------
+
+Sign-off judges the one build in two configurations, listed below, each with
+its own locked limits. The two functional constraint files differ only in the
+clock period, and the shift constraints are shared. ``make signoff`` runs the
+whole sign-off of both.
+
+===================  =======  =========================================  ===================================
+Configuration        Grade    Functional constraints                     Shift constraints
+===================  =======  =========================================  ===================================
+``launceston``       1.5 GHz  ``constraints/launceston_func.sdc``        ``constraints/launceston_shift.sdc``
+``launceston_1600``  1.6 GHz  ``constraints/launceston_1600_func.sdc``   ``constraints/launceston_shift.sdc``
+===================  =======  =========================================  ===================================
+
+The hand-off constraints of each grade are given in the Launceston-RMS
+Integration Notes, section 1.
