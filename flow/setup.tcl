@@ -74,26 +74,35 @@ if {[info exists ::env(FLOW_DB_IN)]} {
 set timing_modes [expr {[info exists ::env(FLOW_MODES)] ? $::env(FLOW_MODES) : {}}]
 source [file join [file dirname [info script]] clock_skew.tcl]
 
-# Output budgets as numbers
-# This timer reads an output budget that counts from a reference pin 31 to
-# 46 ps harsher than sign-off, and input budgets within 0.4 ps of it. Once
-# the tree stands, the flow's copy of each mode's constraints gives every
-# output delay as a number instead: the budget less the late clock arrival,
-# at the mode's slowest scene, of the register nearest the mean arrival for
-# setup, and less the early one at its fastest scene for hold, as sign-off
-# counts them at those corners. Setup at the fast corner and hold at the
-# slow one then read more slack than sign-off, where neither binds.
-set port_arrivals [dict create]
+# Port budgets from the measured clock arrival
+# Once the tree stands, the flow reads a copy of each mode's constraints in
+# which every port budget counts from one register chosen here, nearest the
+# mean clock arrival at both scenes of the mode. Sign-off's constraint helper
+# picks it over every scene of the session, shift ones too, which put it 15
+# ps late at the slow scene. Inputs name the register as their reference
+# pin. Output delays are numbers, the budget less its late arrival at the
+# slow scene for setup and less its early arrival at the fast scene for
+# hold, because this timer reads an output budget that counts from a
+# reference pin 31 to 46 ps harsher than sign-off. Setup at the fast corner
+# and hold at the slow one then read more slack than sign-off, where neither
+# binds.
+set port_references [dict create]
 
 proc flow_constraints {mode sdc} {
-    global port_arrivals
-    lassign {0.0 0.0} late early
-    if {[dict exists $port_arrivals $mode]} {
-        lassign [dict get $port_arrivals $mode] late early
-    }
+    global port_references
     set file [open $sdc r]
     set text [read $file]
     close $file
+    lassign {"" 0.0 0.0} reference late early
+    if {[dict exists $port_references $mode]} {
+        lassign [dict get $port_references $mode] reference late early
+    }
+    # The name's brackets are escaped for get_pins, and once more for regsub.
+    set escaped [string map {[ \\\\[ ] \\\\]} $reference]
+    set words [expr {$reference eq "" ? {-clock \1} : "-clock \\1 -reference_pin \[get_pins {$escaped}\]"}]
+    if {[regsub {set outside \[at_mean_arrival (\S+)\]} $text "set outside \[list $words\]" text] != 1} {
+        error "flow_constraints: $sdc has no single 'set outside \[at_mean_arrival ...\]'"
+    }
     set pattern {set_output_delay\s+\{\*\}\$outside\s+-(max|min)\s+([-0-9.]+)}
     set result ""
     set start 0
@@ -101,10 +110,8 @@ proc flow_constraints {mode sdc} {
     while {[regexp -start $start -indices $pattern $text all side budget]} {
         set arrival [expr {[string range $text {*}$side] eq "max" ? $late : $early}]
         set delay [expr {[string range $text {*}$budget] - $arrival}]
-        set command [string range $text [lindex $all 0] [expr {[lindex $side 0] - 2}]]
         append result [string range $text $start [expr {[lindex $all 0] - 1}]] \
-            [string map [list "{*}\$outside" "-clock \[lindex \$outside 1\]"] $command] \
-            "-[string range $text {*}$side] " [format %.3f $delay]
+            "set_output_delay -clock \[lindex \$outside 1\] -[string range $text {*}$side] " [format %.3f $delay]
         set start [expr {[lindex $budget 1] + 1}]
         incr count
     }
@@ -119,12 +126,10 @@ proc flow_constraints {mode sdc} {
     return $copy
 }
 
-# Late and early clock arrival of the register nearest the mean, at the
-# slowest and the fastest scene of a mode. The registers are the tree's
-# rising-edge sinks, macros and clock gates left out, and ties go to the
-# first name, as sign-off's constraint helper chooses them.
-proc measure_port_arrivals {mode scenes} {
-    global port_arrivals clock_port
+# The tree's rising-edge sinks, macros and clock gates left out, as sign-off's
+# constraint helper counts them
+proc tree_sinks {} {
+    global clock_port
     set pins {}
     foreach pin [all_registers -rise_clock [get_clocks $clock_port] -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
@@ -139,32 +144,42 @@ proc measure_port_arrivals {mode scenes} {
         }
         lappend pins [list [get_full_name $pin] $pin]
     }
-    set pins [lsort -index 0 $pins]
-    set lates {}
-    set earlies {}
-    foreach scene $scenes {
+    return [lsort -index 0 $pins]
+}
+
+# The register whose arrival lies nearest the mean at the worse of the two
+# scenes, ties to the first name, with its late arrival at the slow scene
+# and its early arrival at the fast one
+proc measure_port_reference {mode slow fast} {
+    global port_references
+    set pins [tree_sinks]
+    set offsets [lrepeat [llength $pins] 0.0]
+    foreach scene [list $slow $fast] {
         set edges [lmap entry $pins {clock_edges [lindex $entry 1] $scene}]
-        set sum 0.0
+        set mean [expr {[tcl::mathop::+ {*}[lmap pair $edges {expr {[tcl::mathop::+ {*}$pair] / 2.0}}]] \
+            / [llength $edges]}]
+        set index 0
         foreach pair $edges {
-            set sum [expr {$sum + [tcl::mathop::+ {*}$pair] / 2.0}]
+            set offset [expr {abs([tcl::mathop::+ {*}$pair] / 2.0 - $mean)}]
+            lset offsets $index [expr {max([lindex $offsets $index], $offset)}]
+            incr index
         }
-        set mean [expr {$sum / [llength $edges]}]
-        set nearest 0
-        set offset inf
-        for {set index 0} {$index < [llength $edges]} {incr index} {
-            set distance [expr {abs([tcl::mathop::+ {*}[lindex $edges $index]] / 2.0 - $mean)}]
-            if {$distance < $offset} {
-                set offset $distance
-                set nearest $index
-            }
-        }
-        lassign [lindex $edges $nearest] early late
-        puts [format "port budgets %s %s: %d registers, mean %.3f, reference %s early %.3f late %.3f" \
-            $mode $scene [llength $pins] $mean [lindex $pins $nearest 0] $early $late]
-        lappend lates $late
-        lappend earlies $early
+        dict set edges_by_scene $scene $edges
+        dict set means $scene $mean
     }
-    dict set port_arrivals $mode [list [tcl::mathfunc::max {*}$lates] [tcl::mathfunc::min {*}$earlies]]
+    set nearest 0
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        if {[lindex $offsets $index] < [lindex $offsets $nearest]} {
+            set nearest $index
+        }
+    }
+    set late [lindex [dict get $edges_by_scene $slow] $nearest 1]
+    set early [lindex [dict get $edges_by_scene $fast] $nearest 0]
+    set reference [lindex $pins $nearest 0]
+    puts [format "port budgets %s: %d registers, mean %.3f at %s and %.3f at %s, reference %s %.3f off, late %.3f, early %.3f" \
+        $mode [llength $pins] [dict get $means $slow] $slow [dict get $means $fast] $fast $reference \
+        [lindex $offsets $nearest] $late $early]
+    dict set port_references $mode [list $reference $late $early]
 }
 
 proc read_mode_constraints {} {
@@ -192,7 +207,8 @@ proc read_constraints {} {
     read_mode_constraints
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         foreach {mode sdc} $timing_modes {
-            measure_port_arrivals $mode [lmap scene [get_scenes -modes $mode] {get_name $scene}]
+            set scenes [lmap scene [get_scenes -modes $mode] {get_name $scene}]
+            measure_port_reference $mode [lindex $scenes 0] [lindex $scenes end]
         }
         read_mode_constraints
     }
