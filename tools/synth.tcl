@@ -37,10 +37,10 @@ read_lef {*}$::env(LEF)
 flow_source $::env(RC_FILE)
 
 # SLVT counts as 40% larger than its RVT twin, against the specification's cap of 25% of
-# instances. A late derate of 2% beyond the SDC's leaves room for what placement loses; at
-# 0.625 ns the 5% of the 1.5 GHz netlists grew the cells to 57.5% starting utilization,
-# over the floorplan's 56 +- 1%, and 2% gives 56.6%.
-set_layout_estimate -figures {leak_price 0.4 derate 0.02}
+# instances. A late derate of 5% beyond the SDC's leaves room for what placement loses. At
+# 0.625 ns 2% gave 56.6% starting utilization against 57.5%, but its paths needed so much
+# more repair on global routes that the router could not clear the north-east channel.
+set_layout_estimate -figures {leak_price 0.4 derate 0.05}
 
 # ------------------------------------------------------------------------------
 # Registers as written
