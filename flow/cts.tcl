@@ -242,6 +242,7 @@ write_db $::env(FLOW_RESULTS)/4_cts.odb
 estimate_parasitics -placement
 report_stage_figures "clock tree"
 report_clock_spread
+report_worst_paths
 
 # SRAM lead
 # Each SRAM clock pin's lead over the registers' mean, at every scene.

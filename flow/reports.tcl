@@ -111,24 +111,12 @@ proc report_stage_figures {stage} {
 
 # Worst path of each class
 # Setup at the slow corner and hold at the fast one, in the functional mode.
+source [file join [file dirname [info script]] path_classes.tcl]
 proc report_worst_paths {} {
-    global sram_master timing_corners
-    set flops [all_registers -edge_triggered]
-    set srams [get_cells -hierarchical -filter "ref_name == $sram_master"]
-    set sram_pins [get_pins -of_objects $srams]
-    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-    set classes [dict create \
-        input_to_register    [list -from [all_inputs -no_clocks] -to $flops] \
-        register_to_output   [list -from $flops -to [all_outputs]] \
-        sram_read            [list -through [get_pins $sram_pins -filter "direction == output"]] \
-        sram_write           [list -to [get_pins $sram_pins -filter "direction == input"]] \
-        clock_gate_enable    [list -to [get_pins -of_objects $gates -filter "direction == input"]] \
-        register_to_register [list -from $flops -to $flops]]
+    global timing_corners
     foreach {side scene} [list max [lindex $timing_corners 0] min [lindex $timing_corners end]] {
-        dict for {class selection} $classes {
-            puts "==== $class $side $scene"
-            report_checks -path_delay $side -scenes $scene -format end -digits 1 {*}$selection
-        }
+        puts "==== path classes $side $scene"
+        report_path_classes $side $scene
     }
     report_checks -path_delay max -scenes [lindex $timing_corners 0] -format full_clock_expanded -digits 1 \
         -fields {slew cap fanout} -group_path_count 3
