@@ -138,6 +138,26 @@ proc leaf_order {order arrivals bin_height} {
     return $result
 }
 
+# First flop of a chain
+# The flop behind scan_in is a port register, which sign-off holds to within
+# 5% of the period of the mean clock arrival. Of the first 32 flops of the
+# chain, all near its start, the one whose leaf arrives nearest the mean of
+# all leaves at the fast corner takes the front.
+proc port_flop_first {order arrivals} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set first [lindex $order 0]
+    set best_offset inf
+    foreach inst [lrange $order 0 31] {
+        set net [[[$inst findITerm CLK] getNet] getName]
+        set offset [expr {abs([dict get $arrivals $net] - $mean)}]
+        if {$offset < $best_offset} {
+            set best_offset $offset
+            set first $inst
+        }
+    }
+    return [linsert [lsearch -all -inline -not -exact $order $first] 0 $first]
+}
+
 # Cut into strips
 # The flops are cut into vertical strips of equal count, west to east, one
 # chain each.
@@ -269,7 +289,7 @@ proc stitch_chains {count {arrivals {}} {bin_height 0}} {
     foreach strip [cut_strips $rest $count] end [lrange $ends 0 end] {
         set order [strip_order $strip [nearest_way $strip $end]]
         if {[dict size $arrivals]} {
-            set order [leaf_order $order $arrivals $bin_height]
+            set order [port_flop_first [leaf_order $order $arrivals $bin_height] $arrivals]
         }
         lappend order $end
         if {$keep_ports} {

@@ -22,6 +22,12 @@ time_with_parasitics $spef
 puts "==== before the ECO"
 report_scene_slack
 
+# Thresholds
+# The ECO repairs only the ends that miss their margins, so it may swap
+# thresholds again, within the room that the SLVT trim on global routes left
+# under the cap.
+set_opt_config -keep_sizing_vt 0
+
 # Nothing to fix
 # With setup and hold met at every scene, the routed design passes on
 # unchanged.

@@ -63,7 +63,7 @@ place-run:
 # Clock tree and timing repair
 # ------------------------------------------------------------------------------
 # From the clock tree on, both corners and both modes are timed together.
-LATE_COMMON  := flow/reports.tcl flow/hold_mend.tcl $(SHIFT_SDC)
+LATE_COMMON  := flow/reports.tcl flow/path_classes.tcl flow/hold_mend.tcl $(SHIFT_SDC)
 
 late_environment = FLOW_CORNERS="slow fast" FLOW_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)"
 
@@ -82,7 +82,7 @@ cts-run:
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
-GLOBAL_ROUTE_INPUTS = $(PNR_DIR)/4_cts.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow/global_route.tcl
+GLOBAL_ROUTE_INPUTS = $(PNR_DIR)/4_cts.sha256 $(FLOW_COMMON) $(LATE_COMMON) flow/global_route.tcl flow/threshold.tcl
 
 global-route: cts
 	@$(call stamped,$(PNR_DIR)/5_1_global_route.sha256,$(GLOBAL_ROUTE_INPUTS),$(PNR_DIR)/5_1_global_route.odb,$(MAKE) --no-print-directory global-route-run)
@@ -158,19 +158,29 @@ ir-estimate:
 check_environment = CHECK_SETTINGS=flow/settings.tcl CHECK_PIN_ORDER=$(PNR_DIR)/pd_pin_order.csv \
     CHECK_START_DEF=$(PNR_DIR)/2_scan.def
 
+# A failed item stays open where signoff/pending lists it as
+# check_floorplan.ITEM (check_floorplan_final.ITEM for the final layout).
 flow-check-floorplan:
-	$(check_environment) CHECK_DEF=$(PNR_DIR)/launceston.placed.def \
-	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB"
+	@$(call judged,check_floorplan,$(check_environment) CHECK_DEF=$(PNR_DIR)/launceston.placed.def \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl)
 
-# The check must fail on a layout with a north-row macro unflipped and pd_in[0]
-# moved to the top of the west edge, and on settings that ask for 15 chains.
+# The same targets held on the final layout, after repair, the tree and the
+# ECO stage
+check-floorplan-final:
+	@$(call judged,check_floorplan_final,$(check_environment) CHECK_DEF=$(PNR_DIR)/launceston.final.def \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl)
+
+# The check must fail on a layout with a north-row macro unflipped, pd_in[0]
+# moved to the top of the west edge and a cell of the input port moved into
+# the stage 1 strip, and on settings that ask for 15 chains.
 BAD_DIR := $(PNR_DIR)/bad
 
 check-floorplan-bad:
 	mkdir -p $(BAD_DIR)
 	awk '!macro && /fakeram7_256x256 \+ FIXED .*\) (FS|S) \+ HALO/ { sub(/\) (FS|S) \+ HALO/, ") N + HALO"); macro = 1 } \
 	    /^    - pd_in\[0\] / { pin = 1 } \
-	    pin && /\+ FIXED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 35 189000 )"); pin = 0 } { print }' \
+	    pin && /\+ FIXED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 35 189000 )"); pin = 0 } \
+	    !cell && /^    - input_port\..* \+ PLACED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 38016 100440 )"); cell = 1 } { print }' \
 	    $(PNR_DIR)/launceston.placed.def > $(BAD_DIR)/launceston.placed.def
 	sed 's/^set scan_chain_count .*/set scan_chain_count 15/' flow/settings.tcl > $(BAD_DIR)/settings.tcl
 	status=0; $(check_environment) CHECK_SETTINGS=$(BAD_DIR)/settings.tcl CHECK_DEF=$(BAD_DIR)/launceston.placed.def \
@@ -178,6 +188,7 @@ check-floorplan-bad:
 	grep "^FAIL" $(BAD_DIR)/check.log; \
 	test $$status -eq 1 && grep -q "^FAIL macro_orientation" $(BAD_DIR)/check.log \
 	    && grep -q "^FAIL pin_order" $(BAD_DIR)/check.log && grep -q "^FAIL scan_chains" $(BAD_DIR)/check.log \
+	    && grep -q "^FAIL bus_strips" $(BAD_DIR)/check.log \
 	    && echo "check-floorplan-bad: the check failed as it must"
 
 # ------------------------------------------------------------------------------
@@ -194,4 +205,4 @@ layout-image:
 	$(IMAGE_PYTHON) scripts/layout_picture.py --def $(PNR_DIR)/launceston.final.def \
 	    --lef $(IMAGE_LEFS) --out doc/images/layout.png
 
-.PHONY: ir-estimate flow-check-floorplan check-floorplan-bad layout-image
+.PHONY: ir-estimate flow-check-floorplan check-floorplan-final check-floorplan-bad layout-image

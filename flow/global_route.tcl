@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_skew.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] hold_mend.tcl]
+source [file join [file dirname [info script]] threshold.tcl]
 set ::clock_tree_built 1
 read_constraints
 hook before_repair
@@ -27,11 +28,27 @@ report_scene_slack
 
 # Repair on global routes
 # The edits are routed again incrementally, so that the guides stay whole.
+# After the SLVT trim every repair keeps each cell's threshold, here and in
+# the routing stage, which reads the setting from the database; the ECO
+# stage lifts it for the few ends that miss their margins.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $grt_setup_margin
+trim_slvt $slvt_goal $slvt_trim_floor
+set_opt_config -keep_sizing_vt 1
+repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set mends [mend_hold_endpoints $hold_margin]
+
+# Bus stage strips as fences
+# Repair buffers and hold cells of the bus nets settle in the stage strips,
+# which must hold the stage registers alone. As fences from the start, the
+# strips left hold repair no room beside those registers, and its setup
+# repairs were taken back. Once the repairs stand, each strip becomes a
+# fence, and the cells in it move out by a few sites.
+foreach stage $pd_stage_registers {
+    [[ord::get_db_block] findRegion $stage] setRegionType EXCLUSIVE
+}
 detailed_placement
 report_mends $mends
 global_route -end_incremental
@@ -43,5 +60,6 @@ write_db $::env(FLOW_RESULTS)/5_1_global_route.odb
 estimate_parasitics -global_routing
 report_stage_figures "global route"
 report_clock_spread
+report_worst_paths
 report_checks -path_delay max -format full_clock_expanded -digits 1 -group_path_count 3
 report_checks -path_delay min -format full_clock_expanded -digits 1 -group_path_count 3

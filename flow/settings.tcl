@@ -108,7 +108,12 @@ set cts_setup_margin  10.0
 set hold_margin       10.0
 
 # Global route
+# The SLVT share is trimmed to the goal after the first setup repair, from
+# cells whose paths keep more than the floor of slack, 2 points under the
+# specification's cap of 25% of instances.
 set grt_setup_margin  5.0
+set slvt_goal         23.0
+set slvt_trim_floor   40.0
 
 # Slew
 # Share of each slew limit, in percent, that repair keeps in hand on routed
