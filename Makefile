@@ -566,7 +566,7 @@ PROJECT_CHECKS := $(OWN_CHECKS)
 # Everything from the RTL to the GDS, the ECO included, then the whole
 # sign-off run and the project's own checks. Outside CI.
 SIGNOFF_STEPS := synth layout views signoff-whole signoff-whole-1600 views-timing views-model top-hold check-floorplan \
-    check-flow flow-timing equiv-final bench-random-start class-paths $(PROJECT_CHECKS)
+    check-floorplan-final check-flow flow-timing equiv-final bench-random-start class-paths $(PROJECT_CHECKS)
 
 # The hand-off views are held to the whole run's own report.
 signoff: export VIEWS_SIGNOFF_REPORT = build/signoff/launceston/report.json
@@ -577,8 +577,11 @@ signoff:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := check-function check-function-1600 cases cases-bad bench-random-start synth layout check-flow check-flow-bad equiv-final early \
-    check-floorplan views $(PROJECT_CHECKS)
+PROOF_STEPS := proof-centre-valid proof-centre-valid-bad proof-cross-valid proof-cross-valid-bad proof-white-reset \
+    proof-white-reset-bad
+
+CI_STEPS := check-function check-function-1600 cases cases-bad bench-random-start $(PROOF_STEPS) synth layout check-flow check-flow-bad equiv-final early \
+    check-floorplan check-floorplan-final views $(PROJECT_CHECKS)
 
 ci:
 	@$(call run_steps,$(CI_STEPS))

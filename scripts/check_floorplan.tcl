@@ -437,6 +437,41 @@ check bus_stages {
         [expr {[llength $problems] == 0 ? [join $counts {, }] : [join $problems {, }]}]
 }
 
+# No logic cell but a stage's own registers stands in a stage's strip. Taps
+# and fillers may.
+check bus_strips {
+    set problems {}
+    set counts {}
+    foreach stage $pd_stage_registers {
+        set region [$block findRegion $stage]
+        if {$region eq "NULL"} {
+            lappend problems "$stage: no region"
+            continue
+        }
+        set intruders {}
+        foreach box [$region getBoundaries] {
+            foreach inst [$block getInsts] {
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+                        || [string match "$stage\\\[*" [string map {\\ {}} [$inst getName]]]} {
+                    continue
+                }
+                set cell [$inst getBBox]
+                if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]
+                        && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+                    lappend intruders [$inst getName]
+                }
+            }
+        }
+        if {[llength $intruders]} {
+            lappend problems "$stage: [llength $intruders] other cells in its strip, [join [lrange $intruders 0 4] {, }]"
+        }
+        lappend counts "$stage strip holds its registers alone"
+    }
+    verdict bus_strips [expr {[llength $problems] == 0}] \
+        [expr {[llength $problems] == 0 ? [join $counts {, }] : [join $problems {, }]}]
+}
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------

@@ -58,6 +58,10 @@ check-skew:
 	@$(call judged,check_skew,CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) \
 	    $(openroad_check) scripts/check_skew.tcl)
 
+check-slew:
+	@$(call judged,check_slew,CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) \
+	    CHECK_SDC=constraints/launceston_1600_func.sdc $(openroad_check) scripts/check_slew.tcl)
+
 check-skew-1600:
 	@$(call judged,check_skew_1600,CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) \
 	    CHECK_SDC=constraints/launceston_1600_func.sdc $(openroad_check) scripts/check_skew.tcl)
@@ -95,7 +99,7 @@ checks:
 	@$(call run_steps,$(CHECK_STEPS))
 
 # The steps that make signoff and CI may take as PROJECT_CHECKS
-OWN_CHECKS := $(CHECK_STEPS) check-skew-1600
+OWN_CHECKS := $(CHECK_STEPS) check-skew-1600 check-slew
 
 # ------------------------------------------------------------------------------
 # Bad inputs
@@ -147,10 +151,17 @@ check-reset-x-bad:
 	$(call failed_as_planned,check-reset-x-bad,$(FAULTS_DIR)/reset_netlist.log,$$status, \
 	    out_valid out_sof out_sol)
 
-CHECK_BAD_STEPS := $(addsuffix -bad,$(CHECK_STEPS))
+# The slew check must fail when the share that it allows is cut to 20%.
+check-slew-bad:
+	@mkdir -p $(FAULTS_DIR); status=0; CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) \
+	    CHECK_SDC=constraints/launceston_1600_func.sdc CHECK_SLEW_SHARE=20 $(openroad_check) scripts/check_slew.tcl \
+	    > $(FAULTS_DIR)/check_slew.log 2>&1 || status=$$?; \
+	$(call failed_as_planned,check-slew-bad,$(FAULTS_DIR)/check_slew.log,$$status,data_slew)
+
+CHECK_BAD_STEPS := $(addsuffix -bad,$(CHECK_STEPS)) check-slew-bad
 
 checks-bad:
 	@$(call run_steps,$(CHECK_BAD_STEPS))
 
-.PHONY: class-paths check-chains check-pd check-vt check-skew check-skew-1600 check-scan-shift check-reset-x checks checks-faults \
+.PHONY: class-paths check-chains check-pd check-vt check-skew check-skew-1600 check-slew check-scan-shift check-reset-x checks checks-faults \
     $(CHECK_BAD_STEPS) checks-bad
