@@ -95,8 +95,8 @@ cut_rows -endcap_master $tap_master \
 # the middle of its area, stage 1 in the west-most channel, stage 2 in the
 # centre column and stage 3 in the east-most channel, where the clock tree
 # and the port budgets expect them. The placer closes such a strip to other
-# cells, so it is kept narrow. It becomes a fence only after the repairs on
-# global routes (global_route.tcl).
+# cells, so it is kept narrow. It is marked a fence only after the repairs
+# on global routes (global_route.tcl).
 source [file join [file dirname [info script]] regions.tcl]
 set channels [floorplan_channel_columns]
 set stage_areas [list \

@@ -42,10 +42,12 @@ set mends [mend_hold_endpoints $hold_margin]
 
 # Bus stage strips as fences
 # Repair buffers and hold cells of the bus nets settle in the stage strips,
-# which must hold the stage registers alone. As fences from the start, the
-# strips left hold repair no room beside those registers, and its setup
-# repairs were taken back. Once the repairs stand, each strip becomes a
-# fence, and the cells in it move out by a few sites.
+# which should hold the stage registers alone. With the strips fences from
+# the floorplan, both setup repairs here were taken back for hold at the
+# stage 1 registers, so each strip becomes a fence only once the repairs
+# stand. The detailed placement below leaves the cells already in a strip
+# where they are, even when moved out first; check-floorplan-final lists
+# them.
 foreach stage $pd_stage_registers {
     [[ord::get_db_block] findRegion $stage] setRegionType EXCLUSIVE
 }
