@@ -628,6 +628,12 @@ Target                     Result
 10. ECO of release 1.2
 ======================
 
+This section describes release 1.2, whose files stand at its release commit
+9818f29. From release 2.0 on the clip is part of the RTL and the block is laid
+out anew, so ``eco/`` and the ECO's sign-off configuration are no longer in
+the tree; a 1.x release is rebuilt from its own commit with the locked files
+copied in.
+
 Release 1.2 adds register WHITE and the white-level clip as a functional ECO
 on the routed database of release 1.1, which make still builds unchanged.
 The RTL change is ``eco/rtl.patch``, which make applies to a copy of the RTL

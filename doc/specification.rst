@@ -633,8 +633,12 @@ on the outline, pins and pin order of release 1.2.
 
 The RTL of release 2.0 freezes once placed setup at SS at 1.6 GHz, with the
 scan flops, clock gates, 5% OCV and uncertainty included, is at least 0 ps on
-every path class of section 13.4. The commit of that freeze will be named in this
-section when the freeze is declared.
+every path class of section 13.4. It is frozen at commit 26b126e, which folds
+the clip into ``rtl/`` and changes nothing else. After the clock tree of the
+first 1.6 GHz layout, on placement's wire estimates, the worst setup path of
+the whole block read +5.7 ps at SS, so every class was at 0 ps or more, and
+no timing report gave a reason to change the RTL (Launceston-RMS Release 2.0
+run record, section 3).
 
 12. Verification
 ================
