@@ -230,9 +230,11 @@ port-timing:
 # views-timing's figures of the flow's grade
 FLOW_TIMING_SIGNOFF_KIND ?= $(VIEWS_TIMING_DIR)/1600_func
 
+# A failed interface stays open where signoff/pending lists it as
+# flow_timing.INTERFACE_CHECK.
 flow-timing: port-timing
-	python3 scripts/views_compare.py flow $(PORT_DIR)/func_SS_flow.txt $(FLOW_TIMING_SIGNOFF_KIND)_SS_project.txt \
-	    $(PORT_DIR)/func_FF_flow.txt $(FLOW_TIMING_SIGNOFF_KIND)_FF_project.txt
+	@$(call judged,flow_timing,python3 scripts/views_compare.py flow $(PORT_DIR)/func_SS_flow.txt \
+	    $(FLOW_TIMING_SIGNOFF_KIND)_SS_project.txt $(PORT_DIR)/func_FF_flow.txt $(FLOW_TIMING_SIGNOFF_KIND)_FF_project.txt)
 
 # The comparison must fail on the flow's session with the phase-detect output
 # budget raised from 330 to 332 ps.
