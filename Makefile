@@ -477,19 +477,23 @@ VIEWS_MODEL_FIGURES = $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS_M
     $(VIEWS_TIMING_DIR)/scan_SS_free.txt $(VIEWS_TIMING_DIR)/scan_FF_free.txt \
     $(foreach corner,SS FF,$(VIEWS_MODEL_DIR)/1600_func_$(corner)/figures.txt $(VIEWS_TIMING_DIR)/1600_func_$(corner)_project.txt)
 
+# A failed interface stays open where signoff/pending lists it as
+# views_model.INTERFACE_CHECK.
+views_model_compare = status=0; \
+    python3 scripts/views_compare.py model --mode func \
+        $(VIEWS_MODEL_DIR)/func_SS/figures.txt $(VIEWS_TIMING_DIR)/func_SS_project.txt \
+        $(VIEWS_MODEL_DIR)/func_FF/figures.txt $(VIEWS_TIMING_DIR)/func_FF_project.txt || status=$$((status | $$?)); \
+    python3 scripts/views_compare.py model --mode 1600_func \
+        $(VIEWS_MODEL_DIR)/1600_func_SS/figures.txt $(VIEWS_TIMING_DIR)/1600_func_SS_project.txt \
+        $(VIEWS_MODEL_DIR)/1600_func_FF/figures.txt $(VIEWS_TIMING_DIR)/1600_func_FF_project.txt || status=$$((status | $$?)); \
+    python3 scripts/views_compare.py model --mode shift --interfaces scan_in,scan_enable,scan_out \
+        $(VIEWS_MODEL_DIR)/shift_SS/figures.txt $(VIEWS_TIMING_DIR)/scan_SS_free.txt \
+        $(VIEWS_MODEL_DIR)/shift_FF/figures.txt $(VIEWS_TIMING_DIR)/scan_FF_free.txt || status=$$((status | $$?)); \
+    exit $$status
+
 views-model:
 	$(MAKE) --no-print-directory -j $(THREADS) $(VIEWS_MODEL_FIGURES)
-	status=0; \
-	python3 scripts/views_compare.py model --mode func \
-	    $(VIEWS_MODEL_DIR)/func_SS/figures.txt $(VIEWS_TIMING_DIR)/func_SS_project.txt \
-	    $(VIEWS_MODEL_DIR)/func_FF/figures.txt $(VIEWS_TIMING_DIR)/func_FF_project.txt || status=1; \
-	python3 scripts/views_compare.py model --mode 1600_func \
-	    $(VIEWS_MODEL_DIR)/1600_func_SS/figures.txt $(VIEWS_TIMING_DIR)/1600_func_SS_project.txt \
-	    $(VIEWS_MODEL_DIR)/1600_func_FF/figures.txt $(VIEWS_TIMING_DIR)/1600_func_FF_project.txt || status=1; \
-	python3 scripts/views_compare.py model --mode shift --interfaces scan_in,scan_enable,scan_out \
-	    $(VIEWS_MODEL_DIR)/shift_SS/figures.txt $(VIEWS_TIMING_DIR)/scan_SS_free.txt \
-	    $(VIEWS_MODEL_DIR)/shift_FF/figures.txt $(VIEWS_TIMING_DIR)/scan_FF_free.txt || status=1; \
-	exit $$status
+	@$(call judged,views_model,bash -c '$(views_model_compare)')
 
 # The comparison must fail when the SS view stands in for the FF view.
 views-model-bad: $(VIEWS_MODEL_DIR)/func_SS/figures.txt $(VIEWS_TIMING_DIR)/func_SS_project.txt \

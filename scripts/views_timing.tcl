@@ -93,13 +93,17 @@ if {[info exists ::env(VIEWS_MODEL)] && $::env(VIEWS_MODEL) ne ""} {
         "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[all_inputs\]" \
         "set_load 4.0 \[all_outputs\]"]
     if {$mode eq "func"} {
+        if {![regexp -line {^create_clock -name pix_clk -period ([0-9.]+) } $handoff_text -> period]} {
+            puts "views_timing: $::env(VIEWS_SDC) gives no period of pix_clk"
+            exit 2
+        }
         set budgets {
             {in_valid in_sof in_sol in_data[*] rst_n} input  300.0
             {out_valid out_sof out_sol out_data[*]}   output 270.0
             {pd_in[*]}                                input  350.0
             {pd_out[*]}                               output 330.0
         }
-        set lines [linsert $lines 0 "create_clock -name pix_clk -period 666.6 \[get_ports pix_clk\]"]
+        set lines [linsert $lines 0 "create_clock -name pix_clk -period $period \[get_ports pix_clk\]"]
         lappend lines "set_case_analysis 0 \[get_ports scan_en\]"
     } else {
         # Tester timing at every port, with scan_en free so that its own arcs are timed
