@@ -490,8 +490,14 @@ settlement are listed below.
      - Once the tree stands, the flow gives each output budget as a number,
        the budget less the measured arrival of the reference register, and
        the flow's session must agree with the hand-off timing within 1 ps on
-       every interface. On release 1.2's final layout at 1.5 GHz the two
-       agree within 0.92 ps on every interface, setup at SS and hold at FF.
+       every interface. The flow picks that register itself, nearest the
+       mean at both corners, and names it as the inputs' reference pin. On
+       release 1.2's final layout at 1.5 GHz the two agree within 0.53 ps
+       on every interface, setup at SS and hold at FF. On release 2.0's
+       layout six interfaces differ by 1.4 to 1.6 ps in setup, which stays
+       open (``signoff/pending``): registers within 0.1 ps of the mean
+       differ by up to 3 ps in the spread of their clock edges, and the two
+       sessions pick different ones.
      - ``make flow-timing``, and ``make flow-timing-bad``, which must fail
        with the bus output budget at 332 ps
    * - 26
@@ -512,6 +518,8 @@ settlement are listed below.
      - The tree's gain is counted as 5 ps at most, and the rest of the
        shortfall is found in the paths: line-buffer staging, SLVT share,
        placement of the bus stage 1 and scan input registers, and the window
-       read's multiplexers.
+       read's multiplexers. In the event the new layout's synthesis at
+       0.625 ns and its repairs closed every class without the RTL levers,
+       and no shallower tree was built.
      - Clock tree figures before and after in the run record of release
        2.0, and sign-off's clock checks

@@ -362,3 +362,63 @@ give.
      - 0
      - 9,152.4
      - 43,343
+   * - 1.6 GHz trial 1, new layout at 0.625 ns (release_2_0, section 3)
+     - 26b126e
+     - GDS; sign-off slack and electrical pass at 0.625 ns, clocks fail port register skew 36.1 ps
+     - +2.0 at 0.625 ns by sign-off
+     - 0
+     - +7.8 at FF
+     - -
+     - 0
+     - 9,295.3
+     - 45,189
+   * - 1.6 GHz trial 2, synthesis derate 2% and the SLVT trim (release_2_0, section 3)
+     - 4a27929
+     - Detailed route stopped with 4,442 violations, north-east overflow
+     - -64.8 on global routes
+     - -170.0
+     - +1.5 at FF
+     - 13,794 tracks over 115%
+     - 4,442
+     - 9,164
+     - 43,878
+   * - 1.6 GHz trial 3, strips as fences from the floorplan (release_2_0, section 3)
+     - 78c9b82
+     - Global route; setup repairs taken back for hold, stopped
+     - -32.5 on global routes
+     - -131.2
+     - +10.1 at FF
+     - -
+     - -
+     - -
+     - 45,189
+   * - 1.6 GHz trial 4, strips fenced after repair (release_2_0, section 3)
+     - 78c9b82
+     - GDS; ECO rounds held at -14.1 ps with thresholds kept
+     - -0.1 in the flow's own session
+     - -
+     - +5.4 at FF
+     - -
+     - 0
+     - 9,310.7
+     - 45,189
+   * - 1.6 GHz trial 6, threshold swaps in the ECO stage (release_2_0, section 3)
+     - 4675fe3
+     - GDS; sign-off slack, electrical and clocks pass at 0.625 ns
+     - +1.5 at 0.625 ns by sign-off
+     - 0
+     - +6.8 at FF
+     - -
+     - 0
+     - 9,309.9
+     - 45,189
+   * - Release 2.0, clean-checkout make signoff of both configurations (release_2_0, section 7)
+     - cb908ed
+     - GDS equal to trial 6's; SIGNOFF PASS launceston 29 and launceston_1600 29; 23 of 24 make steps pass (views-model, fixed in 4d0c088)
+     - +1.5 at 0.625 ns, +43.1 at 0.6666 ns
+     - 0
+     - +6.8 at FF
+     - -
+     - 0
+     - 9,309.9
+     - 45,189

@@ -5,46 +5,37 @@ correction for the logic die of a stacked 50 MP sensor. It takes four 10-bit
 raw pixels a cycle, computes a 12-bit green guide at every site, and replaces
 each site whose Bayer colour differs from its raw colour by the guide plus a
 similarity-weighted mean of colour minus guide. It is hardened as one flat
-ASAP7 block, `launceston`, at 1.5 GHz, with sixteen 256x256 SRAM macros as its
-line buffer and a 320-bit phase-detect bus that crosses it through three
-register stages.
+ASAP7 block, `launceston`, with sixteen 256x256 SRAM macros as its line
+buffer and a 320-bit phase-detect bus that crosses it through three register
+stages, and signed off at the requirements' 1.5 GHz and, since release 2.0,
+at a 1.6 GHz grade on the same layout.
 
 ![Routed block: the sixteen line-buffer macros labelled by bank, standard cells shaded by unit, the three bus stage strips in red, pins by side](doc/images/layout.png)
 
-The picture shows the routed layout of commit 428b914, release 1.1, with the clock entry buffer ringed (`make layout-image`).
-The layout of release 1.2, with the ECO's 473 cells ringed, is in
-`doc/images/layout_1_2.png` (`make eco-layout-image`).
+The picture shows the routed layout of release 2.0 (`make layout-image`).
+The layout of release 1.2, with its ECO's 473 cells ringed, is in
+`doc/images/layout_1_2.png`.
 
-Release 1.2 is the newest signed-off release, and release 1.1 is still
-built and signed off by the same `make signoff`. Release 1.1 (commit
-428b914) keeps the
-function and the outline of 1.0.1 and changes the layout: a clock entry
-buffer at the clock pin, each line-buffer macro clocked through its own
-clock gate, scan chains ordered by clock arrival, the scan enable tree built
-again after the clock tree, and a buffer before each hold endpoint that
-repair leaves on global routes. From a clean checkout, `make signoff`
-passed every step and its whole run ended in `SIGNOFF PASS launceston:
-29 passed`; `signoff run --release` ran once on the same layout (run record
-`runs/release_1_1.rst`).
+Release 2.0 is a new full implementation of the block with the white-level
+clip of release 1.2 in its RTL and model, on release 1.2's outline, pins and
+pin order. One layout is closed at 0.625 ns, the 1.6 GHz speed grade for the
+sensor's fast readout (a 2,160-cycle row in 1.35 us), and signed off at both
+that grade and the requirements' 1.5 GHz (Launceston-RMS Specification,
+section 13). The two sign-off configurations judge the same build files:
+`signoff/launceston.toml`, the requirements' grade with its limits unchanged,
+and `signoff/launceston_1600.toml`, which includes the locked limits of the
+1.6 GHz grade. The port budgets are the requirements' picoseconds at both
+grades. The RTL is frozen at commit 26b126e, which folds the clip in and
+changes nothing else; no timing report of the 1.6 GHz trials gave a reason
+to change it (`runs/release_2_0.rst`, section 6).
 
-Release 1.2 adds register `WHITE` (address 0x06) and clips every output
-pixel at it, as a functional ECO on the routed database of release 1.1. The
-RTL and model changes are patches in `eco/` that make applies to copies, so
-that `make` still builds release 1.1 from unchanged RTL, scripts, bench and
-cases, and its final DEF stays the release's byte for byte. The ECO copies
-the fan-in cones of the 20 new and 40 changed registers from the patched
-synthesis into 1.1's routed database, rebalances the scan chains, repairs
-with every start cell kept at its master and place, and has its own
-sign-off configuration (`signoff/launceston_eco.toml`) with the same locked
-limits and a `[frozen]` table (`doc/physical.rst`, section 10). From a
-clean checkout of commit cb5db69, `make signoff` built release 1.1 and the
-ECO, ran the whole sign-off of both configurations with `--record` and
-every own check, and passed all 30 steps in 150 minutes: `SIGNOFF PASS
-launceston: 29 passed` and `SIGNOFF PASS launceston_eco: 30 passed`. Its
-1.1 DEF equals the release's and its ECO DEF, netlist and GDS equal the
-working build's byte for byte. `signoff run --release` ran once on the ECO
-configuration, in that working build of commit 9818f29, and ended in
-`SIGNOFF PASS launceston_eco: 31 passed` (`runs/release_1_2.rst`).
+Releases 1.1 and 1.2 are rebuilt from their release commits: check out
+428b914 or 9818f29, copy the locked files into the tree as sign-off's help
+says, and run `make signoff`. On a checkout of 9818f29 with the locked files
+copied in, `signoff run --only lock` passed for both of its configurations
+(`launceston`: 3 of 3, `launceston_eco`: 2 of 2). Their whole rebuild was
+not repeated here; the clean-checkout run of release 1.2 is in
+`runs/release_1_2.rst`.
 
 ## Releases
 
@@ -57,148 +48,118 @@ commit of its documents, and the run record of its sign-off.
 | 1.0.1 | d609804 | d428ab1 | `runs/release_1_0_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`) |
 | 1.1 | 428b914 | 0d943e0 | `runs/release_1_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`; `--release`: `SIGNOFF PASS launceston: 30 passed`) |
 | 1.2 | 9818f29 | 3ed73d8 | `runs/release_1_2.rst` (`make signoff` from a clean checkout of cb5db69: `SIGNOFF PASS launceston: 29 passed` and `SIGNOFF PASS launceston_eco: 30 passed`; `--release`: `SIGNOFF PASS launceston_eco: 31 passed`) |
+| 2.0 | cb908ed | see below | `runs/release_2_0.rst` (`make signoff` from a clean checkout of cb908ed: `SIGNOFF PASS launceston: 29 passed` and `SIGNOFF PASS launceston_1600: 29 passed`) |
 
-The figures in this README come from commit 0d943e0's documents and the
-clean-checkout run of commit 428b914 recorded in `runs/release_1_1.rst`,
-unless a row names another run; the causes in the open list come from
-`runs/open_causes_1_1.rst`, on a rebuild of the same layout.
-Release 1.0.1 keeps the RTL, netlist and routed layout of 1.0; release 1.1
-changes the RTL once (the macros' clock gates, with the power report as its
-reason) and the layout.
+The figures below come from the clean-checkout `make signoff` of commit
+cb908ed (`runs/release_2_0.rst`, section 7), whose final DEF, GDS and views
+equal the working build's byte for byte. Release 1.2's figures, from its
+clean-checkout run of commit cb5db69, are in `runs/release_1_2.rst`: setup
++8.3 ps at SS, hold +6.4 ps at FF, 112.1 mW at the workload and 9,152.4 um2
+of cells.
 
 ## Targets and results
 
-The results below are from the sign-off run and own checks of release 1.1
-(fresh clone of commit 428b914), unless the row names another run. The SRAM
-has a typical timing view only, so every figure through a macro, power and
-drop are estimates. Release 1.2's figures, from the clean-checkout run of
-commit cb5db69 (equal to its working build's), stand beside these in
-`runs/release_1_2.rst`: setup +8.3 ps at SS, hold +6.4 ps at FF, 112.1 mW at
-the workload and 9,152.4 um2 of cells. The same run's whole sign-off of
-release 1.1 gave its setup, hold, power and area below again.
+Both grades judge the same layout. The SRAM has a typical timing view only,
+so every figure through a macro, power and drop are estimates.
 
-| Target | Specification | Result | Status |
-|---|---|---|---|
-| Clock | 1.5 GHz (666.6 ps) at SS, 0.63 V, 100 C, 5% OCV | setup +10.7 ps at SS, +147.4 at FF | met |
-| Hold | met at SS and FF | +19.4 ps at SS, +7.0 ps at FF; +7.0 ps flat inside a small top (`make top-hold`) | met |
-| Shift mode | 100 MHz | setup +5.66 ns at SS; hold as in functional mode | met |
-| Throughput | 4 pixels a cycle, 2,160 cycles a full row | `row_cycles` 2,160 at 4 lanes (bench, `test=workload`) | met |
-| Latency | at most four row times plus 40 cycles | four row times plus 28 (8,668 cycles) | met |
-| Window read | phase address to lane register in one cycle | +43.0 ps at SS (`make class-paths`) | met |
-| Phase-detect latency | three cycles | three flops, no logic (`make check-pd`) | met |
-| Skew, bus and port registers | 60 ps spread, 30 ps from the mean | 35.7 ps spread, 22.1 ps from the mean at SS, late edges (`make check-skew`); sign-off's port register skew 25.6 ps | met |
-| Static IR drop | 2% per rail | 0.54% (3.75 mV) | met |
-| SLVT share | at most 25% of instances | 11.9% of logic cells, 10.4% of all instances (`make check-vt`) | met |
-| Starting utilization | 56% | 56.3% (`make check-floorplan`; core 343.98 x 171.99 um, die 345.06 x 172.53 um, exactly 2:1) | met |
-| Size | about 82,000 instances planned | 43,231 synthesized cells, 58,240 logic cells after the ECO | smaller than planned |
-| Slew | Liberty's limit (320 ps at SS), clock pins 60 ps at TT | worst data pin 200.5 ps at SS (63%), clock pins 35.7 ps | met |
-| DRC, LVS, routing | clean | 0 router markers, DRC and LVS clean | met |
-| Scan | full scan, 16 chains | 12,645 flops in 16 chains of 790 or 791, shift simulation through every chain passes | met |
-| Coverage, mutants | sign-off's bars | lines and branches 100%, mutants 96.7%; the survivor changes no output in functional mode (proof, `make proof-centre-valid`) | met |
-| Power | estimate, 2 mW per SRAM | 111.8 mW at the workload, TT (157.9 in 1.0.1) | reported |
+| Target | Specification | 1.5 GHz (`launceston`) | 1.6 GHz (`launceston_1600`) | Status |
+|---|---|---|---|---|
+| Clock | 666.6 ps and 625 ps at SS, 0.63 V, 100 C, 5% OCV | setup +43.1 ps at SS, +157.2 at FF | setup +1.5 ps at SS, +115.6 at FF | met |
+| Hold | met at SS and FF, +6 ps at FF in the 1.6 GHz plan | +6.8 ps at FF, +7.0 at SS; +6.8 flat inside a small top (`make top-hold`) | the same | met |
+| Shift mode | 100 MHz | setup +5.69 ns at SS | setup +5.69 ns at SS | met |
+| Port budgets | pixel in 300, out 270, bus in 350, out 330 ps at both grades | sign-off's slack in every mode and corner | the same | met |
+| Throughput | 4 pixels a cycle, 2,160 cycles a full row | 1.44 us a row | 1.35 us a row | met |
+| Latency | at most four row times plus 40 cycles | four row times plus 28 (8,668 cycles) | the same | met |
+| Skew, port registers | 5% of the period from the mean | 25.1 ps of 33.3 | 25.1 ps of 31.25 | met |
+| Clock pin slew | 60 ps at TT | 56.9 ps | 56.9 ps | met |
+| Data slew | within 90% of the limit (1.6 GHz plan) | 60.7% (`make check-slew`) | the same | met |
+| Static IR drop | 2% per rail | 0.47% (3.28 mV) | 0.50% (3.50 mV) | met |
+| Power | at most 150 mW at the workload, TT (1.6 GHz plan) | 109.7 mW | 114.7 mW | met |
+| SLVT share | at most 25% of instances | 22.8% of logic cells, 18.0% of all instances (`make check-vt`) | the same | met |
+| Starting utilization | 56% +- 1% | 57.5% (`make check-floorplan`) | the same | open |
+| Cells in the bus strips | none but the stage registers (1.6 GHz plan) | 875, 114 and 46 hold and repair cells | the same | open |
+| Pins | release 1.2's outline, pins and pin order | equal (`make check-pins`) | the same | met |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS clean | the same | met |
+| Coverage, mutants | sign-off's bars | lines and branches 100%, mutants 2 of 2 items; the one survivor, the centre-valid flag stuck at 1, is proved invisible at the ports (`make proof-centre-valid`), as are release 1.2's control survivor and the loss of the active WHITE copy's reset (`make proof-cross-valid`, `make proof-white-reset`) | the same | met |
 
 ## What is closed and what is open
 
-Closed: the specification, reference model and cases; the full RTL at
-`LANES` = 4, passing the bench bit-exact and cycle-exact in every run in both
-simulators and from 17 random start states; synthesis, floorplan, power
-grid, scan, placement, clock tree, routing, ECO and GDS at full size, rebuilt
-byte for byte from a clean checkout (`runs/build_repeat.rst`); the
-equivalence proof of the final netlist against the RTL; sign-off; the
-hand-off views in `views/` and `make views`, with stand-alone hand-off SDCs
-whose flat timing equals sign-off's worst setup and hold in both modes at SS
-and FF within 0.001 ps (`make views-timing`, `runs/handoff_views.rst`); timing
-views of the shift mode with arcs for `scan_en`.
+Closed for release 2.0: the clip in the RTL and the model, which writes all
+twelve case pairs byte for byte (`make cases`; `make cases-bad` fails on a
+model with WHITE's default at 1022), and both design descriptions with the
+twelve runs; sign-off's function checks of both configurations (bench 15 of
+15, lines and branches 100%, mutants 2 of 2 items), run by CI; proofs that
+the surviving control mutant (the reset of `cross_valid` and `cross_last` in
+the guide window stuck at 0) and the loss of the active WHITE copy's reset
+change nothing at the ports, each with failing controls (`make
+proof-cross-valid`, `make proof-white-reset` and their `-bad` targets, in
+CI); the RTL freeze at 26b126e; the flow's output budgets as numbers from
+the measured clock arrival, which brought the flow's session within 0.53 ps
+of `views-timing` on release 1.2's layout (31 to 46 ps before); the new
+layout at 0.625 ns with no router violation, rebuilt byte for byte from a
+clean checkout; the pin check against release 1.2's abstract and pin order
+(`make check-pins`, every pin's layer, shape and place equal); the SLVT
+share held at 22.8% of logic cells by a trim after repair on global routes;
+data slew within 60.7% of its limit (`make check-slew`); port register skew
+25.1 ps against 31.25 ps at 0.625 ns; hand-off views and stand-alone
+hand-off SDCs of both grades that agree with the flat block within 0.001 ps
+(`make views-timing`).
 
-Closed in release 1.1: the Liberty views agree with the flat block within
-the 5 ps bound on every interface in both modes (`make views-model`); hold
-at FF keeps +7.0 ps at sign-off with 3,847 hold buffers (0.357 ps and 5,750
-in 1.0.1); detailed routing reads setup 6.4 ps better than global routing
-before the ECO (-9.7 against -16.1 ps; -105.2 against +0.9 in 1.0.1); every
-data slew is within 63% of its limit; power at the workload 111.8 mW
-against the 150.0 mW target, with 9,109.9 um2 of cells (9,353 in 1.0.1).
+Open (`signoff/pending`, with causes):
+- starting utilization is 57.5% against 56% +- 1%, and the centre column
+  starts at 70.9% against its 70% ceiling. Synthesis at 0.625 ns maps 164 um2
+  more logic; the one setting that brought it to 56.6% left paths that the
+  repair on global routes could not close without overflowing the
+  north-east channel, and the router ended with 4,442 violations
+  (`runs/release_2_0.rst`, section 3). This is a target of the
+  requirements, so the 1.5 GHz grade gives it up for the faster one;
+- 875, 114 and 46 hold and repair cells stand in the three bus stage strips
+  of the final layout. As fences from the floorplan the strips stopped the
+  repair on global routes, and fenced after it, the router tool's detailed
+  placement keeps the cells in them;
+- the flow's session reads the setup of six interfaces 1.4 to 1.6 ps away
+  from `views-timing` on release 2.0's layout, over the 1 ps asked for,
+  because the two sessions count the budgets from different registers near
+  the mean, whose clock edges spread differently;
+- the SS shift view reads the setup of `scan_en` 5.6 ps below the flat
+  block, over the 5 ps bound of `make views-model`; the functional views of
+  both grades agree within 1.3 ps;
+- after detailed routing two nets on paths within 30 ps of failing are
+  detoured; the ECO stage routes one again and leaves net15816 (+28.4 ps);
+- the flow adds 3,911 hold buffers (309 um2), 841 of them before the bus's
+  stage 1 registers, whose clock arrives a few picoseconds after the
+  reference register's while the input budget lets data change at 0 ps;
+- no shallower clock tree was built, and the OCV of the tree's unshared
+  part was not measured on this layout;
+- in the clean-checkout run `make signoff` passed 23 of its 24 steps.
+  `views-model` failed there at the 1.6 GHz grade, whose wrapper kept a
+  clock of 666.6 ps; commit 4d0c088 takes the period from the hand-off
+  constraints, and in the same clone `make views-model` then passed both
+  functional grades, with the `scan_en` item above open (section 7 of the
+  run record).
 
-Closed for release 1.2, in a working build of commit 9818f29 and again in
-the clean-checkout run of commit cb5db69: the
-specification, the model patch and the `white_level` run (the patched model
-writes the eleven locked pairs byte for byte, `make eco-cases-check`); the
-patched RTL passes all twelve runs in both simulators and from 17 random
-start states; sign-off's function checks of the ECO configuration run in
-CI; the ECO's layout passed its whole sign-off run (`SIGNOFF PASS
-launceston_eco: 30 passed`, with 473 cells added, 51 removed, none moved or
-resized, 2,489 nets routed again) and every own check on its layout, the
-equivalence proof against the patched RTL included; its hand-off views agree
-with that run's report within 0.001 ps (`make eco-views-timing`); the
-clean-checkout `make signoff` of both configurations, 30 of 30 steps.
-
-Open for release 1.2:
-- the worst data slew rose to 309.8 ps of 320 (97%), at the input of one of
-  the ECO's hold buffers, and the worst clock pin slew at TT to 46.4 ps of
-  60, at a shadow WHITE register;
-- the rows of the centre column are full beside the output stage, so the
-  ECO's cells there stand in the second bus stage's strip, whose group they
-  join; the clip's paths keep +8.3 ps of setup;
-- a control mutant survives in the released guide window: the reset
-  condition of `cross_valid` and `cross_last` stuck at 0. By reasoning, not
-  proved, it changes no output for any reset of the specified four cycles
-  or more, since `cross_valid` then loads `centre_valid`, which reset holds
-  at 0, one edge later (Launceston-RMS Interface, section 6). The loss of
-  the active WHITE copy's reset, a hand-made mutant, cannot be seen at the
-  ports either, because the next accepted frame start loads it from the
-  reset shadow copy. No case was added for either;
-- `signoff run --release` ran on the working build's files and not again on
-  the clean checkout's, which are equal to them byte for byte.
-
-Open:
-- one net on a path within 30 ps of failing is still detoured after
-  detailed routing (135.9 um over a span of 61.9 um; `make detour-report`),
-  and the ECO routes it again (`signoff/pending`). Cause: it carries a bit
-  of the raw banks' write data, whose registers stand in the central
-  channel, across raw bank 4, where only M5 to M7 are free and M6 is 66 to
-  76% used; a fix, spreading the bus's crossing over the banks' height,
-  changes the whole layout and was not tried (`runs/open_causes_1_1.rst`);
-- the hold margin comes partly from 405 buffers that the flow puts before
-  the endpoints that hold repair leaves on global routes; the cause, rows
-  packed where repair wants its cells, stands;
-- the clock network's power did not fall (13.97 mW against 13.89 mW); the
-  tree is 7 to 11 levels deep because its sinks cover the whole die;
-- the clock-to-output of `pd_out` in the SS view rose against release
-  1.0.1 (`pd_out[0]` by about 145 ps), within its budget. Cause: repair
-  sized 25 of the bus's last-stage registers up to drive 4 in 1.0.1
-  (`pd_out[0]` with its inverter and output buffer) and none past drive 2
-  in 1.1; the clock adds 18 ps
-  (`runs/open_causes_1_1.rst`);
-- the flow's own timing sessions read the output interfaces 31 to 46 ps
-  worse at SS than an OpenROAD session of the kind that agrees with
-  sign-off (bus output 10.5 against 56.0 ps of setup), because they count
-  the output budgets from another reference register, timed with early
-  delays; inputs agree within
-  0.4 ps. The flow thus repairs outputs against a harsher budget; the cause
-  in the tools was not pursued (`runs/open_causes_1_1.rst`, `make
-  port-timing`);
-- every SRAM figure rests on a typical-only view; the DRC deck runs on 126
-  of 630 windows; the rtl check rests 771 compare points on random cycles;
-- `LANES` = 2 is not implemented;
-- the design came out at about half the planned size, so the plan's region
-  in the middle channel shrank to 4 um (review finding 11 in
-  `doc/design_review.rst`).
-
-The RTL is frozen at commit d311dfa (the macros' clock gates), with the outline of 345.06 by 172.53 um
-(specification, section 11); release 1.2 changes it only through the patch
-in `eco/`.
+Still open from release 1.x: every SRAM figure rests on a typical-only view;
+the DRC deck runs on 126 of 630 windows; the rtl check rests 778 of 42,646
+compare points on random cycles (771 in release 1.1); `LANES` = 2 is not implemented; the design came out
+at about half the planned size, so the plan's region in the middle channel
+shrank to 4 um (review finding 11 in `doc/design_review.rst`).
 
 ## Use
 
 The test command is `make ci` (CI runs it through `.ci/run`): sign-off's
-function checks, synthesis, the layout flow through detailed routing and the
-ECO, the routed-layout check, the equivalence proof, sign-off's early run,
-the floorplan check and the project's own checks. `make signoff` rebuilds
-everything from a clean checkout, writes the hand-off views, runs the whole
-sign-off, holds the views to it (`views-timing`, `views-model`) and runs the
-project's own checks, outside CI.
-`make bench` runs the testbench alone, `make bench-random-start` runs it
-from random start states, `make cases` regenerates the test cases from the
-model, and `make views` writes the hand-off views.
+function checks of both configurations, the case pairs against the model,
+the bench from random start states, the three mutant proofs, synthesis, the
+layout flow through detailed routing and the ECO stage, the routed-layout
+check, the equivalence proof, sign-off's early run at both grades, the
+floorplan check on the placed and the final layout, the hand-off views and
+the project's own checks. `make signoff` rebuilds everything from a clean
+checkout, writes the hand-off views, runs the whole sign-off of both
+configurations, holds the views to them at both grades (`views-timing`,
+`views-model`), and runs the project's own checks, `flow-timing` and
+`class-paths` among them, outside CI.
+`make bench` runs the testbench alone, `make cases` compares the model's
+case pairs with the committed ones (`make cases-write` writes the
+`white_level` pair), and `make views` writes the hand-off views.
 
 ## Tools
 
