@@ -341,3 +341,24 @@ test of that item.
   paths was not measured on this layout.
 - The flow's repair adds 3,911 hold buffers, 841 of them before the bus's
   stage 1 registers.
+
+10. Release runs
+================
+
+``signoff run --release`` then ran once for each configuration, in the same
+clean clone on the same build files, each in a folder of its own
+(``build/signoff-release/NAME``), one after the other:
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1429 s
+    SIGNOFF PASS launceston: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  record       21 of 21 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1342 s
+    SIGNOFF PASS launceston_1600: 30 passed; not applicable: frozen, antenna, levels, faults
+
+With ``--release`` nothing may be open on sign-off's own pending keys, and
+none is: every row of ``signoff/pending`` is one of the project's own checks.
+Release 2.0 is design, layout and views commit cb908ed, with this record.

@@ -48,11 +48,15 @@ commit of its documents, and the run record of its sign-off.
 | 1.0.1 | d609804 | d428ab1 | `runs/release_1_0_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`) |
 | 1.1 | 428b914 | 0d943e0 | `runs/release_1_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`; `--release`: `SIGNOFF PASS launceston: 30 passed`) |
 | 1.2 | 9818f29 | 3ed73d8 | `runs/release_1_2.rst` (`make signoff` from a clean checkout of cb5db69: `SIGNOFF PASS launceston: 29 passed` and `SIGNOFF PASS launceston_eco: 30 passed`; `--release`: `SIGNOFF PASS launceston_eco: 31 passed`) |
-| 2.0 | cb908ed | see below | `runs/release_2_0.rst` (`make signoff` from a clean checkout of cb908ed: `SIGNOFF PASS launceston: 29 passed` and `SIGNOFF PASS launceston_1600: 29 passed`) |
+| 2.0 | cb908ed | see below | `runs/release_2_0.rst` (`make signoff` from a clean checkout of cb908ed: `SIGNOFF PASS launceston: 29 passed` and `SIGNOFF PASS launceston_1600: 29 passed`; `--release` in that clone: `SIGNOFF PASS launceston: 30 passed` and `SIGNOFF PASS launceston_1600: 30 passed`) |
 
 The figures below come from the clean-checkout `make signoff` of commit
 cb908ed (`runs/release_2_0.rst`, section 7), whose final DEF, GDS and views
-equal the working build's byte for byte. Release 1.2's figures, from its
+equal the working build's byte for byte, and `signoff run --release` of both
+configurations then passed on the same files (section 10). Release 2.0 is
+signed off at both grades by sign-off's verdict; the project's own checks
+keep the items listed below open, among them a target of the requirements,
+the starting utilization. Release 1.2's figures, from its
 clean-checkout run of commit cb5db69, are in `runs/release_1_2.rst`: setup
 +8.3 ps at SS, hold +6.4 ps at FF, 112.1 mW at the workload and 9,152.4 um2
 of cells.
