@@ -99,16 +99,16 @@ and SE, and with SE a constant OpenSTA passes no rising edge through them, so
 with the constant at the port every register behind a clock gate would lose
 its clock edge and its shift paths. A top that times the block flat in
 shift mode must do the same. The reference registers, their arrivals and the
-registers' mean arrival, as the four files give them, are listed below.
+registers' mean arrival, as the hand-off SDCs give them, are listed below.
+They are the same in both modes and at both grades, since the grades share
+the layout and the modes its clock tree.
 
-=====  ======  ================================================================  =========  ==========  ==============
-Mode   Corner  Reference register                                                Late (ps)  Early (ps)  Mean (ps)
-=====  ======  ================================================================  =========  ==========  ==============
-func   SS      ``chroma_pass[3].correction.stage1_difference[6][8]$_DFF_P_``     381.663    325.897     353.780
-func   FF      ``output_port.delay[2].data[22]$_DFF_P_``                         238.032    205.204     221.618
-shift  SS      ``chroma_pass[3].correction.stage1_difference[6][8]$_DFF_P_``     381.663    325.897     353.780
-shift  FF      ``output_port.delay[2].data[22]$_DFF_P_``                         238.032    205.204     221.618
-=====  ======  ================================================================  =========  ==========  ==============
+======  ==========================================================================  =========  ==========  =========
+Corner  Reference register                                                          Late (ps)  Early (ps)  Mean (ps)
+======  ==========================================================================  =========  ==========  =========
+SS      ``window_file.lanes[0].ports[1].sites[20].reachable.select$_SDFF_PP0_``     368.133    316.108     342.122
+FF      ``window_file.newest_raw[120]$_DFF_P_``                                     227.206    196.400     211.801
+======  ==========================================================================  =========  ==========  =========
 
 2. Supply
 =========
@@ -139,19 +139,19 @@ VSS     8.370, then every 10.80 to 170.37   10.80       1,024
 The static drop limit of 2% of the supply on each rail is the block's own
 share, measured from its M7 pins. The drop of the top's grid from the bumps to
 those pins adds to it and belongs to the top-level budget. The block's figures
-at the workload, from the recorded sign-off run on the routed layout, are
-listed below. Power and drop are estimates, because the macros' power comes from
-their Liberty view and the specified 2 mW each.
+at the workload, from the sign-off runs of both grades on the routed layout
+(section 9), are listed below. Power and drop are estimates, because the macros'
+power comes from their Liberty view and the specified 2 mW each.
 
-===============================  ==========================================
-Figure                           Value
-===============================  ==========================================
-Static drop, worst rail          0.54% (3.75 mV at 0.70 V, TT, VDD)
-Share allowed                    2%
-Power at the workload, TT        111.8 mW, of which the SRAMs 55.4 mW
-                                 (32.0 mW of it the specified 2 mW each)
-                                 and the clock tree and gates 14.0 mW
-===============================  ==========================================
+===============================  ==========================================  ==========================================
+Figure                           1.5 GHz                                     1.6 GHz
+===============================  ==========================================  ==========================================
+Static drop, worst rail          0.47% (3.28 mV at 0.70 V, TT, VSS)          0.50% (3.50 mV at 0.70 V, TT, VSS)
+Share allowed                    2%                                          2%
+Power at the workload, TT        109.65 mW, of which the SRAMs 55.6 mW       114.72 mW, of which the SRAMs 57.0 mW
+                                 (32.0 mW of it the specified 2 mW each)     (32.0 mW of it the specified 2 mW each)
+                                 and the clock tree and gates 12.0 mW        and the clock tree and gates 12.8 mW
+===============================  ==========================================  ==========================================
 
 3. Clock
 ========
@@ -164,18 +164,19 @@ the clock pin. The top must give the block's pin a clock that is early by
 that latency against its own registers, because the port budgets of section
 4 count from the clock arrival at the block's reference register, which is
 nearest that mean, and the timing views include the latency in every arc.
+The arrivals are the same at both grades.
 
 =======  ======================
 Corner   Mean arrival (ps)
 =======  ======================
-SS       353.8
-TT       269.2
-FF       221.6
+SS       342.1
+TT       258.5
+FF       211.8
 =======  ======================
 
-The registers' arrivals spread by 39.1 ps at SS, and the clock slew at the
-registers is at most 35.7 ps at TT. The port registers stand within 25.6 ps
-of their mean arrival at SS. Each SRAM is clocked through its own clock gate
+The registers' arrivals spread by 52.7 ps at SS, and the clock slew at the
+registers is at most 56.9 ps at TT. The port registers stand within 25.1 ps
+of the mean arrival at SS. Each SRAM is clocked through its own clock gate
 beside its clock pin, tapped so that the pin leads the registers' mean by
 45 ps at FF, which covers the macros' input hold.
 
@@ -208,37 +209,42 @@ input, Bayer output, bus input, bus output, scan input, scan enable and scan
 output) must agree within 1 ps, and the worst slack of each mode and corner
 must agree with the sign-off run's within 1 ps. ``make signoff`` runs it
 after the whole sign-off runs of both grades, against each run's report. On
-the layout of commit 428b914, at 1.5 GHz, it passes with the figures below,
-in ps, and the largest difference on any interface is 0.001 ps.
+release 2.0's layout it passes at both grades with the figures below, in ps.
+The largest difference on any interface is 0.001 ps, and every worst slack
+equals the sign-off run's within 0.001 ps.
 
-=====  ======  =============  ==============  ============  =============  ========
-Mode   Corner  Setup project  Setup hand-off  Hold project  Hold hand-off  Sign-off
-=====  ======  =============  ==============  ============  =============  ========
-func   SS      10.656         10.656          19.399        19.399         equal
-func   FF      147.437        147.437         6.977         6.977          equal
-shift  SS      5658.066       5658.065        19.399        19.399         equal
-shift  FF      5800.165       5800.165        6.977         6.977          equal
-=====  ======  =============  ==============  ============  =============  ========
+=====  =======  ======  =============  ==============  ============  =============
+Mode   Grade    Corner  Setup project  Setup hand-off  Hold project  Hold hand-off
+=====  =======  ======  =============  ==============  ============  =============
+func   1.5 GHz  SS      43.116         43.116          6.963         6.963
+func   1.5 GHz  FF      157.233        157.233         6.818         6.818
+func   1.6 GHz  SS      1.516          1.516           6.963         6.963
+func   1.6 GHz  FF      115.633        115.633         6.818         6.818
+shift  both     SS      5687.674       5687.673        6.963         6.963
+shift  both     FF      5806.150       5806.150        6.818         6.818
+=====  =======  ======  =============  ==============  ============  =============
 
 Seen from the pins, with the clock latency of section 3 inside, the
 committed views ``views/launceston_SS.lib`` and ``views/launceston_FF.lib``
 give the figures below for the first bit of each group. They are read at
 zero input slew and at the least output load of each table, which is
-0.08 fF for ``out_data[0]``, 7.04 fF for ``pd_out[0]`` and 0.46 fF for
+0.05 fF for ``out_data[0]``, 3.98 fF for ``pd_out[0]`` and 0.31 fF for
 ``scan_out[0]``. Setup and hold are the larger of the rise and fall values.
 The late clock-to-output is the larger of the two edges, and the early one,
 which the views give in the arcs with an ``sdf_cond``, the smaller. A negative
-setup time means that data may arrive after the clock edge at the pin.
+setup time means that data may arrive after the clock edge at the pin. The
+shift views give the same figures for these pins.
 
 =====================  ==============================  ===============  ===============
 Pin                    Figure                          SS (ps)          FF (ps)
 =====================  ==============================  ===============  ===============
-``in_data[0]``         Setup, hold                     -175.68, 265.04  -132.16, 183.88
-``rst_n``              Setup, hold                     -155.93, 246.33  -121.34, 176.17
-``pd_in[0]``           Setup, hold                     -149.57, 256.97  -105.03, 166.54
-``out_data[0]``        Clock to output, late, early    485.04, 459.23   288.91, 276.09
-``pd_out[0]``          Clock to output, late, early    579.82, 557.96   345.77, 332.73
-``scan_out[0]``        Clock to output, late, early    613.40, 588.37   367.99, 354.84
+``in_data[0]``         Setup, hold                     -96.60, 203.77   -101.36, 160.62
+``rst_n``              Setup, hold                     -96.20, 203.73   -101.02, 160.39
+``pd_in[0]``           Setup, hold                     -139.03, 233.17  -116.95, 175.35
+``scan_in[0]``         Setup, hold                     -98.50, 220.91   -65.50, 133.41
+``out_data[0]``        Clock to output, late, early    464.75, 440.09   268.67, 257.25
+``pd_out[0]``          Clock to output, late, early    494.87, 469.08   294.93, 283.25
+``scan_out[0]``        Clock to output, late, early    523.70, 497.54   335.04, 320.25
 =====================  ==============================  ===============  ===============
 
 The hold times at the pins follow from the block's clock latency. A top that
@@ -248,13 +254,10 @@ the block's internal hold of a few picoseconds.
 The clock-to-output arcs of the views are nominal, while their setup and hold
 arcs already include the block's 5% derates. The top must therefore derate
 the block's cell like any other cell. A cell delay derate leaves setup and
-hold arcs alone, so the block's derates are counted once on every path. In
-release 1.0.1 the setup and hold arcs of ``in_data[0]`` spanned 74.7 to
-86.6 ps at SS and 45.6 to 51.1 ps at FF over their tables, against 22.9 to
-28.0 ps and 9.1 to 12.1 ps for the setup and hold of its port register
-(``SDFHx1_ASAP7_75t_R``) at the least slew, which shows the derated spread
-of the clock and data paths inside them; the spans of the current views
-were not measured.
+hold arcs alone, so the block's derates are counted once on every path. Over
+their tables the four setup and hold arcs of ``in_data[0]`` span 98.2 to
+101.7 ps at SS and 46.9 to 62.0 ps at FF from their least to their largest
+entry, since the clock and data paths inside them follow the slews.
 
 ``make views-model`` checks the views against the block, and ``make
 signoff`` runs it. Each view stands as one cell in a wrapper with the
@@ -266,29 +269,33 @@ SPEF, within 5 ps. The functional views are held to the flat block with the
 project's functional constraints of each grade, and the shift views, on the
 scan ports, to the flat block with the shift constraints and ``scan_en``
 free. A derate counted twice or left out would move these figures by more
-than 10 ps. On the layout of commit 428b914, at 1.5 GHz, the check passes,
-with the figures below, in ps. The difference is the view's slack less the
-flat block's, so a negative difference means that the view is pessimistic.
+than 10 ps. On release 2.0's layout the figures are those below, in ps. The
+difference is the view's slack less the flat block's, so a negative
+difference means that the view is pessimistic. The functional interfaces are
+listed at both grades; hold is the same at both, since it does not depend
+on the period.
 
-=============  =============  ========  ==========  ============  =======  ==========
-Interface      Setup SS flat  View      Difference  Hold FF flat  View     Difference
-=============  =============  ========  ==========  ============  =======  ==========
-Pixel input    96.319         96.488    0.169       10.418        10.310   -0.108
-Bayer output   180.889        180.408   -0.481      58.023        57.790   -0.233
-Bus input      11.067         10.163    -0.904      8.299         8.767    0.468
-Bus output     55.991         55.567    -0.424      62.272        62.210   -0.062
-Scan input     5658.065       5658.104  0.039       14.787        14.702   -0.085
-Scan enable    5008.021       5005.479  -2.542      56.058        59.218   3.160
-Scan output    5685.824       5684.983  -0.841      58.064        57.977   -0.087
-=============  =============  ========  ==========  ============  =======  ==========
+=============  =======  =============  ========  ==========  ============  =======  ==========
+Interface      Grade    Setup SS flat  View      Difference  Hold FF flat  View     Difference
+=============  =======  =============  ========  ==========  ============  =======  ==========
+Pixel input    1.5 GHz  65.535         65.529    -0.006      21.518        21.454   -0.064
+Pixel input    1.6 GHz  23.935         23.929    -0.006      21.518        21.454   -0.064
+Bayer output   1.5 GHz  155.266        154.781   -0.485      47.679        47.544   -0.135
+Bayer output   1.6 GHz  113.666        113.181   -0.485      47.679        47.544   -0.135
+Bus input      1.5 GHz  43.116         41.891    -1.225      8.691         8.742    0.051
+Bus input      1.6 GHz  1.516          0.291     -1.225      8.691         8.742    0.051
+Bus output     1.5 GHz  109.025        108.786   -0.239      70.018        69.803   -0.215
+Bus output     1.6 GHz  67.425         67.186    -0.239      70.018        69.803   -0.215
+Scan input     shift    5687.674       5687.648  -0.026      17.653        17.648   -0.005
+Scan enable    shift    4972.384       4966.758  -5.626      87.527        92.078   4.551
+Scan output    shift    5739.900       5739.418  -0.482      59.055        58.883   -0.172
+=============  =======  =============  ========  ==========  ============  =======  ==========
 
-In release 1.0.1 the check failed: ``pix_clk`` drove 15.4 fF of wire,
-about 100 um, straight into the root buffer of the tree, which a Liberty
-view offers as one pin capacitance, and the views read the block's clock
-about 5.9 ps late (Bayer output -5.776 ps, bus output -5.881 ps, scan
-output -5.830 ps of setup). The clock entry buffer of section 3 removed
-that wire. Every functional interface now agrees within 0.9 ps; the largest
-difference, 3.2 ps, is the hold of the scan enable in the shift views.
+Every functional interface agrees within 1.3 ps at both grades, and the
+check passes for them. The shift view reads the setup of ``scan_en`` at SS
+5.6 ps below the flat block, over the 5 ps bound, so the check fails on that
+item, which is listed open; the view is pessimistic there, by 5.6 ps of
+about 4.97 ns of slack.
 
 5. Pin order
 ============
@@ -336,25 +343,33 @@ traced them, are listed below.
 =========================================  =========  ===========================
 Chains                                     Flops      From scan_in to scan_out
 =========================================  =========  ===========================
-3, 6, 9, 12, 15                            791 each   Inverted
-0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14        790 each   Not inverted
+0, 2, 4, 6, 9, 11, 13                      791 each   Inverted
+1, 3, 5, 7, 8, 10, 12, 14, 15              792 each   Not inverted
 =========================================  =========  ===========================
 
-The 12,645 flops shift out after 791 edges at most. Each chain ends on a
+The 12,665 flops shift out after 792 edges at most. Each chain ends on a
 register that reset clears, so ``scan_out`` is known from the reset on. The
 scan ports stand on the north edge with the pixel input and carry its budgets
 in functional mode. The shift views of section 1 time the scan ports and
 ``scan_en`` at 100 MHz.
 
-7. Reset
-========
+7. Reset and blanking
+=====================
 
-``rst_n`` is synchronous and active low. It is sampled by a port register
-and timed as a pixel input, with the budget of section 4. It must stay low for
-at least four consecutive samples, and the ports behave in each edge of
-entry and recovery as the Launceston-RMS Interface, section 6, gives. Input is
-accepted again from the second edge after ``rst_n`` is first sampled high.
+``rst_n`` is synchronous and active low. The top must reset the block, with
+``pix_clk`` running, before it uses the output stream, since before the first
+reset every output but ``pd_out`` is undefined. ``rst_n`` is sampled by a
+port register and timed as a pixel input, with the budget of section 4. It
+must stay low for at least four consecutive samples, and the ports behave in
+each edge of entry and recovery as the Launceston-RMS Interface, section 6,
+gives. Input is accepted again from the second edge after ``rst_n`` is first
+sampled high.
 The phase-detect bus is not reset and passes data through reset.
+
+The sensor's vertical blanking must be at least the minimum of the
+Launceston-RMS Functional Specification, section 10, which is four blank rows
+at a constant row period; with fewer, every second frame is dropped whole
+(Launceston-RMS Interface, section 2.3).
 
 8. White level
 ==============
@@ -386,23 +401,27 @@ gives at WHITE = 1023.
 9. Status
 =========
 
-Release 2.0 builds a new layout on the outline, pins and pin order of release
-1.2, and no sign-off run of it is recorded yet. The figures in these notes
-are therefore still those of release 1.1's layout, as described below, and
-the figures of release 2.0 at both grades are to be taken from the README and
-the run record of release 2.0.
+The figures in these notes are those of release 2.0, whose design, layout
+and views are commit cb908ed. Its whole sign-off of both grades ran with
+``make signoff`` on a fresh clone of that commit and ended in SIGNOFF PASS at
+both grades, and ``signoff run --release`` then passed for both
+configurations on the same files (Release 2.0 run record, sections 7 and 10).
+The pin figures of section 4 are those of the views committed in cb908ed,
+which sign-off's rebuilt check found equal to the ones that run built. The
+supply and clock figures, the reference registers, and the ``views-timing``,
+``views-model`` and scan chain figures come from ``make signoff`` on a fresh
+clone of commit 22b46b3, which rebuilt the same layout, with its final DEF
+and views equal to the release's byte for byte, and ended in SIGNOFF PASS at
+both grades (Release 2.0 run record, section 11).
 
-The supply, clock and hand-off timing figures above are those of the
-recorded sign-off run of ``make signoff`` on a fresh clone of commit 428b914,
-which ended in SIGNOFF PASS, and the pin figures those of the views
-committed in that commit, which sign-off's rebuilt check found equal to the
-ones that run built (run record Clean-checkout Sign-off of 1.1). Hold at FF
-is met with 7.0 ps to spare inside the block, which keeps the 4 to 6 ps by
-which a block's hold has read worse when timed flat inside a top on this
-kit. ``make top-hold`` times the hand-off netlist flat inside a small top
+Hold at FF is met with 6.8 ps to spare inside the block, which keeps the 4 to
+6 ps by which a block's hold has read worse when timed flat inside a top on
+this kit. ``make top-hold`` times the hand-off netlist flat inside a small top
 that drives ``pix_clk`` through a buffer tree of its own, in shift mode and
 with the functional hand-off constraints of each grade, and reports the
-block's worst internal hold there beside sign-off's.
+block's worst internal hold there beside sign-off's. On release 2.0's
+layout it reads +6.818 ps inside the top and alone, in both modes and at both
+grades, and no endpoint's hold changes by more than 0.001 ps.
 
 The figures that rest on the SRAM's typical view are estimates: every path
 through a macro, the power and the static drop. The DRC deck ran on 126 of

@@ -14,12 +14,13 @@ north edge and gives the same stream format in Bayer order at the south edge.
 There is no ready signal, because readout cannot stall. Configuration arrives
 in-band as packets. The ports are listed below for ``LANES`` = 4. The value in
 reset is the one presented from the fourth edge after ``rst_n`` is first
-sampled low (section 6).
+sampled low (section 6). Before the first reset every output but ``pd_out`` is
+undefined.
 
 ============  =====  ===  =====  ==========================================  ============
 Port          Edge   Dir  Width  Function                                    In reset
 ============  =====  ===  =====  ==========================================  ============
-pix_clk       North  in   1      Pixel clock, 1.5 GHz, rising edge
+pix_clk       North  in   1      Pixel clock, 1.5 or 1.6 GHz, rising edge
 rst_n         North  in   1      Synchronous reset, active low
 in_valid      North  in   1      Beat present
 in_sof        North  in   1      Frame start or header, with in_valid
@@ -36,10 +37,12 @@ pd_in         West   in   320    Phase-detect bus in, bit 0 southmost
 pd_out        East   out  320    pd_in three edges later, bit 0 southmost    not reset
 ============  =====  ===  =====  ==========================================  ============
 
-An edge is a rising edge of ``pix_clk``. An input is sampled at edge k when the
-block's port register captures it at edge k. An output is presented at edge k
-when a receiver's register captures it at edge k. ``pd_out`` presented at edge
-k is ``pd_in`` sampled at edge k-3, at every edge and through reset.
+An edge is a rising edge of ``pix_clk``. ``pix_clk`` may be held at either
+level for any time, and only its rising edges count. An input is sampled at
+edge k when the block's port register captures it at edge k. An output is
+presented at edge k when a receiver's register captures it at edge k.
+``pd_out`` presented at edge k is ``pd_in`` sampled at edge k-3, at every edge
+and through reset.
 
 2. Input stream
 ===============
@@ -87,8 +90,17 @@ After row H-1 the block starts four virtual rows at t(H-1) + P, + 2P, + 3P and
 + 4P, where P = min(t(H-1) - t(H-2), 65535) is the period of the last two rows.
 Virtual rows take no input and have no row slots, so input during the flush is
 handled as outside any row. A virtual row counts as a row start for the guard.
-The next frame start must come at or after t(H-1) + 4P + N + 32 for the frame to
-be output whole.
+The next frame start must come at or after t(H-1) + 4P + N + 32, the minimum
+vertical blanking (Launceston-RMS Functional Specification, section 10). With a
+constant row period P this is four blank rows. A frame start on the edge of a
+virtual row, or within N + 31 edges after one, fails the guard and is dropped,
+and the rows of its frame, whose row starts carry ``in_sof`` = 0, are dropped
+with it, since they come during the flush or after the frame has ended. With
+fewer than four blank rows the next frame start falls on a virtual row, so
+every second frame is lost whole, with nothing at the ports to show it, and
+the frame after it is taken. A frame start that passes the guard before the
+minimum abandons the flush, and the last output rows of the frame before it
+are lost.
 
 3. Output stream
 ================

@@ -52,8 +52,8 @@ outline of 381.0 by 190.5 um followed from the estimate of 15,600 um2 of
 cells. The first full synthesis, 43,395 cells, gave 8,064 um2 after scan
 insertion with taps, which in that outline starts at 29%. The core is
 therefore derived again from the synthesized area, with the scan enable tree
-of section 5 included, as listed below. The figures are those of the
-current netlist of 44,037 cells, which keeps the same core.
+of section 5 included, as listed below, from the netlist of 44,037 cells on
+which the core was derived.
 
 ====================================  ===============================
 Item                                  Value
@@ -68,15 +68,14 @@ Die margin                            0.27 um above and below, 0.54 um at each s
 Die (outline)                         345.06 by 172.53 um
 ====================================  ===============================
 
-The table and the figure of 55.9% once given in the README come from earlier
-synthesis runs of the frozen RTL. The netlist of the release, 44,021 cells,
-gives 8,184.7 um2 at the start over the same 14,473.1 um2 of free core, which
-is 56.6% (``make check-floorplan`` on the layout of commit 7317d05). Of that
-area 4,610.9 um2 are the 12,645 scan flops, 3,259.0 um2 the other logic,
-194.9 um2 the 6,683 taps and 119.9 um2 the scan enable tree. The difference of
-61.3 um2 from the table lies in the netlist, since the core and the taps are
-the same, and it stays inside the target of 56 +- 1%, so the core was not
-derived again.
+The core was derived on an earlier netlist and has stayed, since the
+outline, pins and pin order are the hand-off to the top. Release 2.0's
+netlist, synthesized at 0.625 ns, gives 8,326.5 um2 at the start over the
+same 14,473.1 um2 of free core, which is 57.5% (``make check-floorplan``),
+over the target of 56 +- 1%. Synthesis at 0.625 ns maps about 164 um2 more
+logic than at 1.5 GHz, and the one synthesis setting that started at 56.6%
+left a layout that did not route (run record of release 2.0, section 3). The
+item is open.
 
 The die margin is the least that keeps the rails of the outermost rows and
 the supply pins of their cells inside the die, and twice as much at the sides
@@ -120,8 +119,15 @@ Stage    Registers           Area                          Strip x (um)
 3        ``pd_out``          East-most channel             305.154 to 307.314
 =======  ==================  ============================  ====================
 
-A strip is closed to other cells during placement, which is why it is kept
-narrow. Stages 1 and 3 stand about 38 um from their pins.
+The placer closes a strip to other cells, which is why it is kept narrow.
+Repair still puts buffers and hold cells of the bus nets into the strips.
+With the strips fences from the floorplan, the setup repairs on global
+routes were taken back for hold at the stage 1 registers, so each strip is
+marked a fence only once those repairs stand; the detailed placement after
+it leaves the cells already in a strip where they are. On the final layout
+the strips of stages 1, 2 and 3 hold 875, 114 and 46 cells besides their
+registers, which the floorplan check lists as open. Stages 1 and 3 stand
+about 38 um from their pins.
 
 2. Regions
 ==========
@@ -132,17 +138,18 @@ macros. The centre column is the widest gap between macro columns, the
 vertical channels are the four narrow gaps over the height of the macro rows,
 and the middle channel is the gap between the macro rows outside the centre
 column. Their areas and their use at the start and after placement repair
-are listed below.
+on release 2.0's layout are listed below. The centre column starts over its
+budget, which the floorplan check lists as open.
 
 =================  =========  ======================================  =======  ======
 Region             Area um2   Contents at the start                   Start    Placed
 =================  =========  ======================================  =======  ======
-Centre column      6,532      Chroma lanes, most of the window        69.2%    76.2%
+Centre column      6,532      Chroma lanes, most of the window        70.9%    78.1%
                               register file, guide lanes, input and
                               output stages, bus stage 2
-Middle channel     1,212      Window register file, line-buffer       44.1%    46.9%
+Middle channel     1,212      Window register file, line-buffer       44.9%    43.6%
                               write staging, guide window
-Vertical channels  6,721      Read capture and selection, bus         45.1%    48.1%
+Vertical channels  6,721      Read capture and selection, bus         46.3%    48.3%
                               stages 1 and 3, and beside the centre
                               the overflow of the guide pass and the
                               window register file
@@ -153,8 +160,8 @@ almost all on M6, the only E-W layer over the macros. About 320 of them are
 the phase-detect bus and most of the rest are line-buffer read and write
 data. Against these stand about 2,690 M6 tracks over the full height, less
 13% for the M6 straps, so the worst cut fills about 80% of M6. The trial
-global route after placement ends without overflow, with M6 at 51% and M3 at
-61% of their capacity over the die. The tightest spot is the east pin edge of
+global route after placement ends without overflow, with M6 at 49.6% and M3
+at 56.1% of their capacity over the die. The tightest spot is the east pin edge of
 raw banks 1 and 5, at x = 107 to 109 um, where pin escape and the cut
 meet.
 
@@ -296,17 +303,20 @@ chains keep their members, their ports, the port buffers and their last
 flops, since repair has already hung functional loads on the nets behind
 some scan-out buffers. A hop between flops of one leaf net keeps about
 24 ps of hold at FF without any delay cell, because the clock-to-output of
-35 to 45 ps exceeds the SI hold time and the 8 ps uncertainty.
+35 to 45 ps exceeds the SI hold time and the 8 ps uncertainty. The flop
+behind ``scan_in`` is a port register, which must stand within 5% of the
+period of the mean clock arrival, so of the first 32 flops of a chain the
+one whose leaf arrives nearest the mean of all leaves at FF takes the front.
 
 Each chain ends on a register that reset clears, so that ``scan_out`` is
 known after reset in functional mode. These are the registers that
 synthesis mapped with a synchronous reset value, found by the kind in their
 names. The packet decoder's registers are left out, since its payload count
 loads from the packet words. Each chain takes the free one nearest a corner
-of its strip. The two westmost strips hold none, so chain 0 ends on raw
-bank 2's ``read_done`` register and chain 1 on a read-B selection register
-east of them, and the other flops are cut again so that the chains stay
-within one flop of each other.
+of its strip. The outer strips of the west hold no such register, so an end
+may come from a neighbouring strip: chain 0 ends on raw bank 6's
+``read_done`` register and chain 1 on raw bank 7's. The other flops are then
+cut again, so that the chains stay within one flop of each other.
 
 The scan enable tree is built by location in the same two places. The
 enable pins are gathered in 6 um tiles, and each tile takes one leaf buffer
@@ -316,25 +326,28 @@ placement is taken down and built anew on the placed flops, so that no leaf
 net spans flops that placement moved apart. It is built a third time after
 the clock tree, because the tree builder moves clock gates toward their
 registers, up to 100 um from the tile that the tree was built on, which
-left a leaf net of 100 um and 310.6 ps of slew at a gate's SE pin in release
-1.0.1. The figures are listed below.
+can leave a leaf net of 100 um and over 300 ps of slew at a gate's SE pin.
+The figures are listed below.
 
 ==============================  ==================================================
 Item                            Value
 ==============================  ==================================================
-Scan flops                      12,645
-Chains                          16, of 790 or 791 flops
+Scan flops                      12,665
+Chains                          16, of 791 or 792 flops
 Ports                           ``scan_in[i]`` and ``scan_out[i]``, chains 0 to 7
                                 west of ``pix_clk``, 8 to 15 east of it
-Chain hops                      Mean 3.3 um, longest 99.7 um (chain 15), on the
+Chain hops                      Mean 4.08 um, longest 90.9 um (chain 2), on the
                                 final layout, against the bound of 117.25 um
 Chain ends                      Registers with a reset value, such as
-                                ``output_port.out_valid`` and the banks'
-                                ``read_done`` and ``write``
-``scan_en``                     Own buffer tree by location: 10 trunk, 89 branch
-                                and 1,017 leaf buffers over 6, 24 and 96 um
-                                tiles, at most 16 pins a leaf
-Clock gates                     85, test enable on ``scan_en``
+                                ``output_port.out_sol`` and the banks'
+                                ``read_done``, ``enable`` and ``write``
+``scan_en``                     Own buffer tree by location: 10 trunk, 88 branch
+                                and 1,014 leaf buffers over 6, 24 and 96 um
+                                tiles, at most 16 pins a leaf, as built after
+                                the clock tree; 1,120 buffers on the final
+                                layout
+Clock gates                     101, 85 before registers and 16 before the
+                                SRAMs, test enable on ``scan_en``
 ==============================  ==================================================
 
 The tie cells and buffers that drove the scan outputs low in the synthesized
@@ -370,32 +383,39 @@ gate, an ICGx4, stands beside the macro's clock pin and is fed from the
 ungated tree net within 45 um whose arrival lets the pin lead the mean
 register arrival by 45 ps at the fast corner. The gate's delay is first
 taken as 30 ps, and the tap is chosen again once the delay is measured; it
-measured 30.2 to 32.5 ps. The macros' input hold of 50 ps is then covered by
+measured 29.0 to 32.9 ps. The macros' input hold of 50 ps is then covered by
 the clock. Behind the tree the scan chains are ordered by clock arrival and
-the scan enable tree is built again (section 5), the constraints are read
-again, so that the port budgets count from the mean arrival, and setup and
-hold are repaired with both corners and both modes loaded. The figures of
-the clock tree stage of the layout of commit 428b914 are listed below; the
-clock tree stage of commit 8b862a3 gave the same.
+the scan enable tree is built again (section 5), and setup and hold are
+repaired with both corners and both modes loaded. From here on the flow
+reads a copy of each mode's constraints in which the port budgets count from
+one register that it picks nearest the mean clock arrival at both corners:
+inputs name that register as their reference pin, and output delays are
+numbers, the budget less the register's late arrival at SS for setup and
+less its early arrival at FF for hold, since the router tool's timer reads an
+output budget that counts from a reference pin 31 to 46 ps harsher than
+sign-off. The figures of the clock tree stage of release 2.0's layout are
+listed below.
 
 ================================  =============================================
 Result                            Value
 ================================  =============================================
-Clock buffers                     1,220 in the tree, the entry buffer and 16
+Clock buffers                     736 in the tree, the entry buffer and 16
                                   SRAM clock gates
-Tree depth                        7 to 11 buffers, 945 leaf buffers
-Latency at SS, tree builder       335.6 to 351.7 ps, skew 16.1 ps, largest
-                                  slew at a register 42.4 ps
-Worst setup slack, SS             +7.0 ps, with a margin of 10 ps aimed at
-Worst hold slack, FF and SS       +0.8 ps and +8.5 ps
-Hold buffers                      1,189
+Tree depth                        7 to 11 buffers, 576 leaf buffers; the
+                                  ungated part 12 net levels from the pin,
+                                  178 nets
+Latency at SS, tree builder       333.8 to 362.6 ps, skew 28.8 ps, largest
+                                  slew at a register 56.8 ps
+Worst setup slack, SS             +0.7 ps at 0.625 ns, with a margin of 10 ps
+                                  aimed at
+Worst hold slack, FF and SS       +10.1 ps and +17.0 ps
+Hold buffers                      2,012
 ================================  =============================================
 
-On the final layout the registers' clock arrives 340.8 to 379.9 ps after
-the pin at SS (mean 353.8 ps) and 208.2 to 241.5 ps at FF (mean 221.7 ps),
+On the final layout the registers' clock arrives 322.6 to 375.3 ps after
+the pin at SS (mean 342.2 ps) and 193.8 to 237.8 ps at FF (mean 211.9 ps),
 each register's arrival taken midway between its early and late edge on
-extracted wires. In release 1.0.1 the tree had 8 to 11 levels and 347 to 369
-ps of latency at SS at the tree builder, with 1,069 buffers.
+extracted wires (the ECO stage's report).
 
 The tree is not shorter because the sinks are spread over the whole die:
 the registers fill the centre column, the vertical channels and the middle
@@ -408,21 +428,23 @@ skew of 31 ps, over the 25 ps bound that keeps the port registers within
 their 30 ps of the mean.
 
 After routing, the spread of clock arrival at the bus and port registers is
-measured on extracted wires at every corner. The figures of the final
-layout of commit 428b914, from the ECO stage's report, are listed below.
-Stages 1 and 3, the ``rst_n`` register and the pixel port registers stand
-within 20.4 ps of their own mean and within 25.6 ps of the mean of all
-registers, and all bus and port registers within a spread of 33.1 ps,
-against the specification's limits of 30 ps and 60 ps.
+measured on extracted wires at every corner. The figures of release 2.0's
+final layout, from the ECO stage's report, are listed below. Stages 1 and 3,
+the ``rst_n`` register and the pixel port registers stand within 19.7 ps of
+their own mean and within 25.0 ps of the mean of all registers, and all bus
+and port registers within a spread of 36.6 ps, against the specification's
+limits of 30 ps and 60 ps. Sign-off reads the port registers within 25.1 ps
+of the mean at SS, against 5% of the period, 33.3 ps at 1.5 GHz and
+31.25 ps at 1.6 GHz.
 
-=====================================  =========  ==========  ==========
-Set of registers                       Corner     Spread      From mean
-=====================================  =========  ==========  ==========
-Stages 1 and 3, pixel ports            SS         31.3 ps     20.4 ps
-Stages 1 and 3, pixel ports            FF         16.4 ps     9.9 ps
-All bus stages and ports, scan too     SS         33.1 ps     22.5 ps
-All bus stages and ports, scan too     FF         23.9 ps     15.0 ps
-=====================================  =========  ==========  ==========
+=====================================  =========  ==========  ==========  =============
+Set of registers                       Corner     Spread      From mean   From all mean
+=====================================  =========  ==========  ==========  =============
+Stages 1 and 3, pixel ports            SS         35.1 ps     19.7 ps     25.0 ps
+Stages 1 and 3, pixel ports            FF         27.6 ps     14.9 ps     22.1 ps
+All bus stages and ports, scan too     SS         36.6 ps     22.5 ps     25.0 ps
+All bus stages and ports, scan too     FF         29.8 ps     15.9 ps     22.1 ps
+=====================================  =========  ==========  ==========  =============
 
 Shift mode has the same tree and the same figures.
 
@@ -434,54 +456,50 @@ constraints, 5% OCV on cells and nets, 10% on the SRAM, 20 ps setup
 uncertainty, ideal clocks and the clock gates in place, and wire estimates
 that follow the kit's extraction rules. It places for timing, puts a buffer
 on every switching port, repairs slew, load and fanout, legalizes, and
-repairs setup. Hold is repaired once the clock tree stands. The results
-below were made by the flow of release 1.0 (section 8 of that release names
-its commit) and were not measured again; at commit 428b914 placement ends
-at +7.8 ps of setup at SS.
+repairs setup. Hold is repaired once the clock tree stands. Synthesis and
+the layout close at 0.625 ns, the 1.6 GHz grade, with the 1.5 GHz grade
+timed on the same layout. The results of release 2.0's placement are listed
+below.
 
 ================================  =============================================
 Result                            Value
 ================================  =============================================
-Worst setup slack                 +10.9 ps, timed afresh from the saved database
+Worst setup slack                 +19.9 ps at 0.625 ns
 Total negative slack              0 ps
-Cells after synthesis             44,037, with 12,645 flops and 16 macros
-Cells after scan insertion        51,278: less the 16 buffers that drove the
-                                  scan outputs low, plus 574 scan enable
-                                  buffers and 6,683 taps
-Logic cells after repair          54,003 (60,702 with taps and macros)
-Buffers added by placement        718 at the ports, 1,325 for slew and load
-                                  and 639 behind tie cells, 560 for setup
-                                  (1,333 taken out)
-SLVT share                        7.1% of logic cells
-Trial global route                No overflow, M6 51%, M3 61%
-Run time on four threads          Floorplan 0.2 s, scan 3 s, placement 25 s
-                                  of tool time
+Cells after synthesis             45,189, with 12,665 flops and 16 macros
+Logic cells after repair          54,190 (60,889 with taps and macros)
+Buffers added by placement        728 at the ports, 1,459 for slew and load
+                                  and 639 behind tie cells, 1,492 for setup
+                                  (3,529 taken out); 26,918 cells resized,
+                                  18,036 of them to another threshold
+SLVT share                        11.7% of logic cells
+Trial global route                No overflow, M6 49.6%, M3 56.1%
 ================================  =============================================
 
 A run at the fixed thread count repeats exactly. The worst path of each class
-is listed below. The arithmetic of the guide and chroma lanes sets the clock:
-every path within 30 ps of the limit spends 400 to 520 ps in logic and 20 to
-50 ps in wire. The read-B selection of the line buffer, which crosses up to
-300 um from the channels to the centre, is the most wire-bound class.
+after the clock tree, at SS on placement's estimates with the clock
+propagated, scan flops, clock gates, OCV and uncertainty in, is listed below.
+Every class is at least 0 ps, the condition of the RTL freeze
+(Launceston-RMS Specification, section 11). The bus input and the chroma
+product, the lanes' multiply by the weights, set the clock.
 
-======================================  ========  ======================================
-Class                                   Slack     Worst path
-======================================  ========  ======================================
-Guide lane                              +13.0 ps  Threshold to weighted difference
-Chroma lane                             +14.2 ps  Numerator to high product
-Line-buffer read B to window            +39.8 ps  Bank selection to window input
-Window register file to chroma lane     +51.8 ps  Lane centre to similarity bucket
-Window read to lane register            +80.2 ps  Newest guide row to lane sample
-Phase-detect input to stage 1           +84.7 ps  ``pd_in`` to ``west_stage``
-Phase-detect stage 1 to 2               +82.0 ps  ``west_stage`` to ``centre_stage``
-Phase-detect stage 2 to 3               +81.8 ps  ``centre_stage`` to ``pd_out``
-Phase-detect stage 3 to output          +65.5 ps  ``pd_out`` register to port
-Pixel input to port register            +258 ps   ``in_data`` to ``beat_data``
-Port register to pixel output           +196 ps   ``out_data`` register to port
-SRAM read to capture                    +246 ps   Macro output to capture flop
-Address to SRAM                         +120 ps   Bank address register to macro
-Clock gate enables                      +339 ps   Guide window valid to lane gate
-======================================  ========  ======================================
+==================================  ==========  ==========================================
+Class                               Slack       Worst path
+==================================  ==========  ==========================================
+Bus input to stage 1                +0.7 ps     ``pd_in`` to ``west_stage``
+Stage 3 to ``pd_out``               +38.0 ps    ``pd_out`` register to port
+Pixel input                         +65.7 ps    ``in_data`` to ``beat_data``
+Bayer output                        +120.4 ps   ``out_data`` register to port
+Scan input                          +21.8 ps    ``scan_in`` to a raw bank's capture flop
+Scan output                         +33.7 ps    Guide bank 7's ``write`` to ``scan_out``
+SRAM read to capture                +222.0 ps   Macro output to capture flop
+Register to SRAM                    +45.2 ps    Raw write data to raw bank 7
+Register to register                +4.6 ps     Chroma weight to product
+Clock-gate enables                  +74.5 ps    Line-buffer valid to the cross slot gate
+Window read                         +42.0 ps    Middle guide row to lane sample
+Chroma product                      +4.6 ps     Weight to product
+White-level clip                    +70.4 ps    Active WHITE to output delay stage
+==================================  ==========  ==========================================
 
 8. Routing
 ==========
@@ -495,28 +513,37 @@ The kit has no antenna rules, and the check finds nothing.
 
 The global route and the ECO repair slew with 40% of each limit in hand.
 The router's timer reads the slew at the far pins of long routed nets up to
-38% below sign-off's timer on the same parasitics, 424 against 682 ps at the
-worst repair buffer of the previous layout, so without that margin neither
-stage saw the misses that sign-off found.
+38% below sign-off's timer on the same parasitics (424 against 682 ps at
+one repair buffer of an earlier layout), so without that margin neither
+stage sees the misses that sign-off finds. On release 2.0's final layout the
+worst data slew is 60.7% of its limit (``make check-slew``).
 
-Hold repair on global routes keeps 10 ps at both corners. It stops with
-hundreds of endpoints short of that margin, because the rows are packed
-where the fixes want their cells, and making room there costs setup. Each
+Setup repair on global routes swaps many cells to SLVT on paths with slack
+to spare, so after its first pass the cells with the most slack, over 40 ps,
+go back to LVT until 23% of logic cells are SLVT, 2 points under the
+specification's cap of 25% of instances. The repairs after it keep each
+cell's threshold until the ECO stage, which may swap again for the few ends
+that miss its margins. On release 2.0's global routes the trim took 184 of
+13,304 SLVT cells back (23.3% to 23.0%).
+
+Hold repair on global routes keeps 10 ps at both corners. It can stop with
+endpoints short of that margin, where the rows are packed where the fixes
+want their cells and making room there costs setup. Each
 endpoint that it leaves under the margin and whose setup slack exceeds
 60 ps then gets one BUFx2 before its pin alone, placed at its own cell, so
-that no other load of the net sees the delay (``flow/hold_mend.tcl``). On the
-layout of commit 428b914 that took 405 buffers, none legalized more than
-3.0 um from its cell. On the previous layout, without them, the ECO ended
-at +3.1 ps of hold at FF. The same mend tried on the routed layout, after
-the ECO, failed: the legalizer skips sites under wires, put the buffers 34
-to 61 um from their pins, and setup at SS fell to -30.0 ps on the longer
-driver nets.
+that no other load of the net sees the delay (``flow/hold_mend.tcl``). On
+release 2.0's layout it added none: the one endpoint left under the margin,
+a stage 1 register at 7.0 ps, has 27.6 ps of setup. The same mend on the
+routed layout, after the ECO, does not serve: the legalizer skips sites
+under wires and puts the buffers tens of micrometres from their pins, whose
+longer driver nets then cost setup. After these repairs the bus stage
+strips are marked fences (section 1.3).
 
-The ECO stage then reads the extracted wires of the routed design. The port
-budgets count from the register nearest the mean clock arrival, which is
-chosen when the constraints are read, so the routing and ECO stages read
-the constraints again behind the extracted wires, as sign-off does, and
-the global route behind its estimates. With setup above 15 ps and hold
+The ECO stage then reads the extracted wires of the routed design. The
+register from which the flow's port budgets count (section 6) is picked
+when the constraints are read, so the routing and ECO stages read the
+constraints again behind the extracted wires, and the global route behind
+its estimates. With setup above 15 ps and hold
 above 6 ps the ECO passes the design on unchanged. Otherwise it works in
 rounds. A net on a path under the setup margin whose wire is over 60 um and
 over twice the span of its pins loses its wire and is routed again, slew is
@@ -524,75 +551,84 @@ repaired, setup and hold are repaired only where they miss their margins,
 every net whose pins changed or moved loses its wire, and the touched nets
 are routed and extracted again. A last round repeats slew, setup and hold
 repair on sign-off's own extraction, which reads hold at FF up to 7.1 ps
-worse than the router's, with 7 ps of hold and 4 ps of setup in hand.
+worse than the router's, with 7 ps of hold and 4 ps of setup in hand. The
+ECO may swap thresholds again.
 
 ``make detour-report`` lists the detoured nets of the detailed route, before
 the ECO, on every setup path within 30 ps of failing, by the same rule of
-60 um and twice the span, on the router's own extraction. On the layout of
-commit 428b914 it finds one among 352 such paths: ``net5810``, 135.9 um for
-a span of 61.9 um, on a path with +13.8 ps. The ECO routes it again in its
-first round. The net carries bit 67 of the raw banks' write data, whose
-registers stand in the central channel, across raw bank 4, where the macro
-leaves only M5 to M7 to signals; M6 over that bank runs 66 to 76% of its
-tracks used between y = 89 and 120 um, and the router left the guide for
-rows 20 um north (``runs/open_causes_1_1.rst``, ``make net-report``).
-Spreading the bus's crossing over the banks' height would lower that
-demand; it was not tried, since it changes the whole layout. In release
-1.0.1 two read-B nets of raw bank 0's capture row ran 201 and 186 um for a
-span of 77 um and took the detailed route to -105.2 ps. The figures of each
-stage of the layout of commit 428b914 are listed below.
+60 um and twice the span, on the router's own extraction. On release 2.0's
+layout it finds two: ``net7750``, 70.1 um for a span of 25.6 um on a path
+at +10.6 ps, and ``net15816``, 74.0 um for a span of 31.5 um at +28.4 ps.
+The ECO routes ``net7750`` again in its first round, and two more detoured
+nets of failing paths in later rounds, and leaves ``net15816``, whose path
+meets its margin; it stays open. The figures of each stage of release 2.0's
+layout at 0.625 ns are listed below.
 
 =====================  ========  ========  ========  ========  ========  =========
 Stage                  Setup SS  TNS SS    Hold FF   Hold SS   Overflow  Router DRC
 =====================  ========  ========  ========  ========  ========  =========
-Placement              +7.8      0                                0
-Clock tree             +7.0      0         +0.8      +8.5
-Global route           -16.1     -84.1     +5.2      +23.4     0
-Detailed route         -9.7      -19.5     -4.9      +7.1                0
-ECO                    +10.5     0         +7.0      +19.4               0
+Placement              +19.9     0                                0
+Clock tree             +0.7      0         +10.1     +17.0
+Global route           -7.4      -19.0     +7.8      +9.9      0
+Detailed route         -18.1     -168.1    +6.3      +6.1                0
+ECO                    +0.1      0         +6.8      +7.0                0
 =====================  ========  ========  ========  ========  ========  =========
 
 Slacks are in ps. From the clock tree on they are timed in the functional
 and the shift mode, and shift meets setup by over 5.6 ns with the same hold
 as the functional mode. Placement and the clock tree time estimated wires,
 the global route its own routes, the detailed route the router's
-extraction and the ECO's last line sign-off's extraction. The ECO's rounds
-read +6.9, +13.0 and +13.8 ps of setup, and the last round +11.7 ps before
-and +10.5 ps after its repair. The cells of the final layout are listed
+extraction and the ECO's last line sign-off's extraction. The ECO's three
+rounds read -7.5, +3.2 and +1.7 ps of setup and +6.2, +5.9 and +5.7 ps of
+hold, and its round on sign-off's extraction -7.0 ps and +4.9 ps before and
++0.1 ps and +6.8 ps after its repair. Sign-off reads +1.5 ps of setup at
+0.625 ns and +43.1 ps at 0.6666 ns. The cells of the final layout are listed
 below.
 
 ================================  =============================================
 Item                              Value
 ================================  =============================================
-Logic cells                       58,240, taps, fillers and macros left out
-Buffers                           10,313, of them 1,131 in the ``scan_en``
+Logic cells                       59,376, taps, fillers and macros left out
+Buffers                           9,352, of them 1,120 in the ``scan_en``
                                   tree
-Hold buffers                      3,847 in the final netlist
-                                  (``scripts/hold_buffers.py``): 1,645 on scan
-                                  paths, 2,094 functional, 13 at SRAM inputs,
-                                  95 on mixed endpoints
-SLVT share                        11.9% of logic cells
-Standard-cell area                9,110 um2
-Wire                              1.16 m after the ECO
+Hold buffers                      3,911 in the final netlist, 309.4 um2
+                                  (``scripts/hold_buffers.py``): 1,459 on scan
+                                  paths, 2,432 functional, 4 at SRAM inputs,
+                                  16 on mixed endpoints; 841 of the
+                                  functional ones before the bus's stage 1
+                                  registers and 226 before the pixel input
+                                  registers
+SLVT share                        22.8% of logic cells, 18.0% of all
+                                  instances
+Standard-cell area                9,309.9 um2
+Wire                              1.12 m after the ECO
 ================================  =============================================
 
 The worst path of each class on the final layout is listed below. Setup is
-timed at SS and hold at FF, on sign-off's extraction in the ECO stage.
+timed at SS and hold at FF at 0.625 ns, on sign-off's extraction in the ECO
+stage.
 
-======================================  ========  ========  ===================================
-Class                                   Setup     Hold      Worst setup endpoint
-======================================  ========  ========  ===================================
-Input to register                       +12.1 ps  +8.5 ps   ``west_stage``
-Register to output                      +11.5 ps  +31.7 ps  ``pd_out[318]``
-SRAM read to capture                    +234.7 ps +96.4 ps  Raw bank 6 capture
-Register to SRAM input                  +45.9 ps  +22.2 ps  Raw bank 5 write data
-Clock gate enables                      +72.3 ps  +65.0 ps  Guide cross slot gate
-Register to register                    +10.5 ps  +7.0 ps   Line-buffer ``rows_a``
-======================================  ========  ========  ===================================
+========================  ==========  ==========  ============================================
+Class                     Setup       Hold        Worst setup endpoint
+========================  ==========  ==========  ============================================
+Bus input to stage 1      +0.1 ps     +8.2 ps     ``west_stage``
+Stage 3 to ``pd_out``     +69.0 ps    +70.5 ps    ``pd_out[173]``
+Pixel input               +22.3 ps    +21.1 ps    ``beat_data``
+Bayer output              +115.2 ps   +48.2 ps    ``out_data[35]``
+Scan input                +11.0 ps    +17.2 ps    Guide bank 5 capture
+Scan output               +96.5 ps    +59.5 ps    ``scan_out[13]``
+SRAM read to capture      +178.0 ps   +79.2 ps    Raw bank 0 capture
+Register to SRAM          +43.5 ps    +19.1 ps    Raw bank 2 write data
+Register to register      +4.5 ps     +6.8 ps     Line-buffer window input
+Clock-gate enables        +59.3 ps    +41.1 ps    Raw bank 2 macro gate
+Window read               +31.3 ps    +11.1 ps    Lane sample
+Chroma product            +7.2 ps     +10.9 ps    Fifth product stage
+White-level clip          +58.0 ps    +14.6 ps    Output delay stage
+========================  ==========  ==========  ============================================
 
-The figures were made by the flow at commit 428b914. A run at the fixed
-thread counts repeats them exactly. All timing in this section rests on the
-SRAM's typical view, derated by 10%, and is an estimate.
+The figures were made by the flow from release 2.0's design commit. A run at
+the fixed thread counts repeats them exactly. All timing in this section
+rests on the SRAM's typical view, derated by 10%, and is an estimate.
 
 9. Flow
 =======

@@ -267,8 +267,15 @@ The output is (guide_c + num/S) / 4 in pixel units, with 1/S taken from the
 reciprocal table, rounded half up and clamped to 10 bits. The term 2^16 is one
 half of the final step of 2^17, and the shift rounds toward minus infinity, so
 a result with a negative mean is rounded half up like any other. For example,
-guide_c = 104 with one sample of d = -6 gives (104 - 6) / 4 = 24.5, which is
-output as 25. A negative acc always ends at 0 after the clamp.
+guide_c = 104 with one sample of d = -6 and weight 1, the others at weight 0,
+gives (104 - 6) / 4 = 24.5, which is output as 25. Since 1/S is taken from the
+table, a half can round down where S * RECIP[S] is not 32,768: where it
+exceeds 32,768 and num is negative, or where it falls short of 32,768 and num
+is positive. The same example with weight 15, the default table's entry for
+idx 0, gives 24, since 15 * 2,185 = 32,775 and num * R / 2^15 = -6.0013.
+With weight 6 and d = +2 at guide_c = 100, (100 + 2) / 4 = 25.5 is output as
+25, since 6 * 5,461 = 32,766. A negative acc always ends at 0 after the
+clamp.
 
 The reciprocal table holds RECIP[0] = 0 and RECIP[s] =
 floor((32768 + floor(s/2)) / s) for s = 1 to 120, which is 2^15/s rounded half

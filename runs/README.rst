@@ -422,3 +422,13 @@ give.
      - 0
      - 9,309.9
      - 45,189
+   * - Release 2.0 rebuilt for the documents, make signoff of both configurations (release_2_0, section 11)
+     - 22b46b3
+     - GDS and views equal to release 2.0's; SIGNOFF PASS launceston 29 and launceston_1600 29; 24 of 24 make steps pass
+     - +1.5 at 0.625 ns, +43.1 at 0.6666 ns
+     - 0
+     - +6.8 at FF
+     - -
+     - 0
+     - 9,309.9
+     - 45,189

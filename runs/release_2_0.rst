@@ -362,3 +362,56 @@ clean clone on the same build files, each in a folder of its own
 With ``--release`` nothing may be open on sign-off's own pending keys, and
 none is: every row of ``signoff/pending`` is one of the project's own checks.
 Release 2.0 is design, layout and views commit cb908ed, with this record.
+
+11. Rebuild for the documents
+=============================
+
+The figures of release 2.0 that the documents give, beyond those of sections
+1 to 10, come from one more run: ``make signoff THREADS=10`` on a fresh clone
+of commit 22b46b3, with an empty home folder, on 2026-12-26. No build input
+differs from cb908ed's, and the run rebuilt the same layout: its final DEF
+has the SHA-256 ``73d6b68cace55f9a...`` of section 7, and its abstract,
+Liberty views and pin order equal the ones committed in ``views/`` byte for
+byte (``rebuilt``, 6 of 6 items, in both whole runs). All 24 steps passed::
+
+    SIGNOFF PASS launceston: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS launceston_1600: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    24 passed, 0 failed
+
+Sign-off's ``lock`` item was not applicable in that clone, since sign-off
+found no locked copy beside it; the figures of both whole runs equal those
+of section 7. The own checks read as in section 8, with the same open items
+(``flow-timing`` 1.4 to 1.6 ps in setup, ``views-model`` ``scan_en`` setup
+5.6 ps, the three floorplan items). The figures taken from this run are
+listed below.
+
+==========================================  ==================================================================
+Figure                                      Value and where it was read
+==========================================  ==================================================================
+Reference register, SS, both modes          ``window_file.lanes[0].ports[1].sites[20].reachable.select``,
+                                            late 368.133 ps, early 316.108 ps, mean 342.122 ps (hand-off SDCs)
+Reference register, FF, both modes          ``window_file.newest_raw[120]``, late 227.206 ps, early
+                                            196.400 ps, mean 211.801 ps (hand-off SDCs)
+Mean clock arrival, SS, TT, FF              342.1, 258.5, 211.8 ps (sign-off report, both grades)
+Power split, 1.5 GHz                        SRAMs 55.6 mW (23.6 Liberty, 32.0 specified), clock tree and
+                                            gates 12.0 mW (``scripts/power_breakdown.py``)
+Power split, 1.6 GHz                        SRAMs 57.0 mW (25.0 Liberty, 32.0 specified), clock tree and
+                                            gates 12.8 mW
+Static drop, worst rail                     VSS, 3.28 mV at 1.5 GHz and 3.50 mV at 1.6 GHz (VDD 3.00 and
+                                            3.20 mV)
+``views-timing``                            every interface within 0.001 ps, both grades
+``views-model``, functional                 bus input -1.225 ps, Bayer output -0.485, bus output -0.239,
+                                            pixel input -0.006 in setup, both grades
+``views-model``, shift                      ``scan_en`` setup -5.626 ps (open), hold +4.551 ps
+``top-hold``                                +6.818 ps inside the top and alone, every mode and grade
+Scan chains                                 chains 0, 2, 4, 6, 9, 11, 13 of 791 flops, inverted; the others
+                                            of 792, true (``check-scan-shift``)
+Chain hops                                  mean 4.08 um, longest 90.9 um (``check-chains``)
+Hold buffers                                3,911: 1,459 scan, 2,432 functional, 4 at SRAM inputs, 16 mixed
+                                            (``scripts/hold_buffers.py``)
+==========================================  ==================================================================
+
+The figures of each layout stage in the Physical Design (placement, clock
+tree, global route, detailed route and ECO, by path class) were read from
+the stage logs of the same run, whose figures match those given for trial 6
+in section 3.
