@@ -367,9 +367,8 @@ sampled high.
 The phase-detect bus is not reset and passes data through reset.
 
 The sensor's vertical blanking must be at least the minimum of the
-Launceston-RMS Functional Specification, section 10, which is four blank rows
-at a constant row period; with fewer, every second frame is dropped whole
-(Launceston-RMS Interface, section 2.3).
+Launceston-RMS Functional Specification, section 10; the Launceston-RMS
+Interface, section 2.3, gives what less costs.
 
 8. White level
 ==============
