@@ -48,7 +48,7 @@ commit of its documents, and the run record of its sign-off.
 | 1.0.1 | d609804 | d428ab1 | `runs/release_1_0_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`) |
 | 1.1 | 428b914 | 0d943e0 | `runs/release_1_1.rst` (`make signoff`: `SIGNOFF PASS launceston: 29 passed`; `--release`: `SIGNOFF PASS launceston: 30 passed`) |
 | 1.2 | 9818f29 | 3ed73d8 | `runs/release_1_2.rst` (`make signoff` from a clean checkout of cb5db69: `SIGNOFF PASS launceston: 29 passed` and `SIGNOFF PASS launceston_eco: 30 passed`; `--release`: `SIGNOFF PASS launceston_eco: 31 passed`) |
-| 2.0 | cb908ed | 0f162ac; release 2.0's figures in the documents and corrections in e85b639 | `runs/release_2_0.rst` (`make signoff` from a clean checkout of cb908ed: `SIGNOFF PASS launceston: 29 passed` and `SIGNOFF PASS launceston_1600: 29 passed`; `--release` in that clone: `SIGNOFF PASS launceston: 30 passed` and `SIGNOFF PASS launceston_1600: 30 passed`) |
+| 2.0 | cb908ed | 0f162ac; release 2.0's figures in the documents and corrections in e85b639 and c1aeb2c | `runs/release_2_0.rst` (`make signoff` from a clean checkout of cb908ed: `SIGNOFF PASS launceston: 29 passed` and `SIGNOFF PASS launceston_1600: 29 passed`; `--release` in that clone: `SIGNOFF PASS launceston: 30 passed` and `SIGNOFF PASS launceston_1600: 30 passed`) |
 
 The figures below come from the clean-checkout `make signoff` of commit
 cb908ed (`runs/release_2_0.rst`, section 7), whose final DEF, GDS and views
