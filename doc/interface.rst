@@ -91,16 +91,22 @@ After row H-1 the block starts four virtual rows at t(H-1) + P, + 2P, + 3P and
 Virtual rows take no input and have no row slots, so input during the flush is
 handled as outside any row. A virtual row counts as a row start for the guard.
 The next frame start must come at or after t(H-1) + 4P + N + 32, the minimum
-vertical blanking (Launceston-RMS Functional Specification, section 10). With a
-constant row period P this is four blank rows. A frame start on the edge of a
-virtual row, or within N + 31 edges after one, fails the guard and is dropped,
-and the rows of its frame, whose row starts carry ``in_sof`` = 0, are dropped
-with it, since they come during the flush or after the frame has ended. With
-fewer than four blank rows the next frame start falls on a virtual row, so
-every second frame is lost whole, with nothing at the ports to show it, and
-the frame after it is taken. A frame start that passes the guard before the
+vertical blanking (Launceston-RMS Functional Specification, section 10). A
+frame start on the edge of a virtual row, or within N + 31 edges after one,
+fails the guard and is dropped, and the rows of its frame, whose row starts
+carry ``in_sof`` = 0, are dropped with it, since they come during the flush or
+after the frame has ended. A frame start that passes the guard before the
 minimum abandons the flush, and the last output rows of the frame before it
 are lost.
+
+With a constant row period of at most 65,535 edges the minimum is four blank
+rows. With fewer blank rows at such a period the next frame start falls on a
+virtual row, so every second frame is lost whole, with nothing at the ports to
+show it, and the frame after it is taken. A longer row period is judged by the
+two rules above with P = 65,535, so the virtual rows come 65,535 edges apart,
+sooner than real rows would: fewer than four blank rows can meet the minimum,
+and a frame start that comes too early is taken and cuts the flush unless it
+falls on a virtual row or within N + 31 edges after one.
 
 3. Output stream
 ================
